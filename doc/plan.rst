@@ -350,8 +350,41 @@ Area and outline
      - 24,984
 
 At 4:1 the core is sqrt(24,984 / 4) = 79.0 um high and 316 um wide, about
-293 rows of 0.27 um. The outline is fixed at RTL freeze from the measured
-cell area, with the same arithmetic.
+293 rows of 0.27 um.
+
+The outline was fixed at RTL freeze from the frozen netlist, with the same
+arithmetic, and the floorplan now takes it as fixed numbers. A later change to
+the RTL or to synthesis then moves the utilization and never the die or the
+SRAM row. The frozen netlist holds 8,815 um2 of standard cells and 6,742 um2
+of SRAMs by their LEF outlines, 15,556 um2 in all, which at 53% needs
+29,350 um2 of core. We take 312 rows (84.24 um) with 2.16 um between core and
+die on the long edges, and a core width on the 0.054 um site grid whose die,
+with the short-edge margins a whole number of 0.108 um steps, comes to 4:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Core
+     - Die
+   * - Lower left (um)
+     - 2.808, 2.160
+     - 0, 0
+   * - Upper right (um)
+     - 351.378, 86.400
+     - 354.186, 88.560
+   * - Size (um)
+     - 348.570 x 84.240
+     - 354.186 x 88.560
+   * - Area (um2)
+     - 29,363
+     - 31,367
+   * - Ratio
+     - 4.138:1
+     - 3.999:1
+
+The starting utilization of the frozen netlist is 15,556 / 29,363 = 52.98%.
 
 The sign-off goal is on the die, whose width over height must lie between 3.98
 and 4.02. We keep the core at 4:1 as well, so if the long edges get a margin m

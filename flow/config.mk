@@ -24,6 +24,8 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
+# Flip-flops keep their RTL names (flow/synth.tcl)
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

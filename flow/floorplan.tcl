@@ -20,32 +20,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core is a whole number of rows (0.27 um) and sites (0.054 um), at least
-# 2.16 um inside the die. For each row count the width gives the starting
-# utilization. We take the flattest core whose die is not wider than 4:1, then
-# widen the east and west margins in steps of 0.108 um (three M1 tracks) to
-# bring the die to 4:1.
-set utilization 0.53
-set margin 2.16
-set row_height 0.27
-set site_width 0.054
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {int(sqrt($needed_area / 4.0) / $row_height) - 20}]
-while {1} {
-  set core_height [expr {$rows * $row_height}]
-  set core_width [expr {round($needed_area / $core_height / $site_width) * $site_width}]
-  set die_height [expr {$core_height + 2 * $margin}]
-  if {$core_width + 2 * $margin <= 4.0 * $die_height} {
-    break
-  }
-  incr rows
-}
-set side_margin [expr {$margin + floor((4.0 * $die_height - $core_width - 2 * $margin) / 2 / 0.108) * 0.108}]
-set core_lx $side_margin
-set core_ly $margin
-set core_ux [expr {$side_margin + $core_width}]
-set core_uy [expr {$margin + $core_height}]
-set die_width [expr {$core_ux + $side_margin}]
+# Fixed at RTL freeze from the frozen netlist at 53% (doc/plan.rst, Outline),
+# so that later changes move the utilization and never the die or the SRAM row.
+set die_width 354.186
+set die_height 88.560
+set core_lx 2.808
+set core_ly 2.160
+set core_ux 351.378
+set core_uy 86.400
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]

@@ -108,3 +108,10 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 3.98
 max = 4.02
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen
+# netlist gives a die of 354.186 x 88.560 um (31,366.7 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 31210.0
+max = 31525.0
