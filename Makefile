@@ -5,7 +5,10 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 FLOW_DIR ?= build/flow
-NUM_CORES ?= 8
+# Thread counts are pinned, since OpenROAD's results repeat exactly only at a
+# fixed count. Detailed routing, the longest step, gets more.
+NUM_CORES := 8
+ROUTE_CORES := 12
 export FLOW_HOME ?= /opt/orfs/flow
 CONFIG := signoff/amiens_rmu.toml
 export TMPDIR := /tmp
@@ -29,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export FLOW_DIR NUM_CORES DONT_USE_CELLS
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts route final test early ci signoff check-floorplan floorplan-case picture clean-flow FORCE
+.PHONY: all synth floorplan pdn place scan cts route fix final test early ci signoff check-floorplan floorplan-case picture clean-flow FORCE
 .PHONY: four-state four-state-case check-scan check-final slvt-case scan-check-case scan-sim scan-sim-case
 all: place
 
@@ -43,7 +46,7 @@ define stamp
 endef
 
 $(FLOW_DIR)/synth.inputs: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk,$(RTL_FILES) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) flow/config.mk flow/synth.tcl,$(RTL_FILES) $(DONT_USE_CELLS))
 
 $(FLOW_DIR)/floorplan.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/floorplan.tcl flow/srams.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
@@ -60,8 +63,14 @@ $(FLOW_DIR)/scan.inputs: FORCE
 $(FLOW_DIR)/cts.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/cts.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
+$(FLOW_DIR)/repair.inputs: FORCE
+	$(call stamp,flow/kit.tcl flow/repair.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(REPAIR_STEPS))
+
 $(FLOW_DIR)/route.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
+
+$(FLOW_DIR)/fix.inputs: FORCE
+	$(call stamp,flow/kit.tcl flow/route_fix.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -95,15 +104,45 @@ $(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/scan.inputs
 
 # Clock tree, routing, and the final views with the GDS
 cts: $(FLOW_DIR)/4_cts.odb
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/cts.inputs
-	$(OPENROAD) -log $(FLOW_DIR)/4_cts.log flow/cts.tcl
+$(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/cts.inputs
+	$(OPENROAD) -log $(FLOW_DIR)/4_1_tree.log flow/cts.tcl
+
+# Repair after the tree, one corner a session: setup at the slow corner, hold
+# at the fast, typical and slow corners, and setup again.
+REPAIR_STEPS := 4_2_setup:slow:setup 4_3_hold_fast:fast:hold 4_4_hold_typical:typical:hold \
+  4_5_hold_slow:slow:hold 4_cts:slow:setup
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(FLOW_DIR)/repair.inputs
+	input=$(FLOW_DIR)/4_1_tree.odb; \
+	for entry in $(REPAIR_STEPS); do \
+	  IFS=: read -r name corner step <<< "$$entry"; \
+	  REPAIR_IN=$$input REPAIR_OUT=$(FLOW_DIR)/$$name.odb.tmp KIT_CORNERS=$$corner REPAIR_STEP=$$step \
+	    $(OPENROAD) -log $(FLOW_DIR)/$$name.log flow/repair.tcl; \
+	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
+	  input=$(FLOW_DIR)/$$name.odb; \
+	done
 
 route: $(FLOW_DIR)/5_route.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.inputs
-	$(OPENROAD) -log $(FLOW_DIR)/5_route.log flow/route.tcl
+	NUM_CORES=$(ROUTE_CORES) KIT_CORNERS=slow openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_route.log flow/route.tcl
+
+# Repair on the routed database with extracted wires, one corner a round,
+# each round routing its own changes
+FIX_STEPS := 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
+  5_4_fix_hold_typical:typical:hold 5_5_fix_hold_slow:slow:hold
+fix: $(FLOW_DIR)/5_fix.odb
+$(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
+	input=$(FLOW_DIR)/5_route.odb; \
+	for entry in $(FIX_STEPS); do \
+	  IFS=: read -r name corner step <<< "$$entry"; \
+	  FIX_IN=$$input FIX_OUT=$(FLOW_DIR)/$$name.odb.tmp KIT_CORNERS=$$corner FIX_STEP=$$step NUM_CORES=$(ROUTE_CORES) \
+	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl; \
+	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
+	  input=$(FLOW_DIR)/$$name.odb; \
+	done; \
+	cp $$input $@
 
 final: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/final.inputs
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/final.inputs
 	$(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 
 # Checks
@@ -200,9 +239,10 @@ kit-update-cost: $(KIT_UPDATE_DIR)/dont_use.txt
 
 # Layout picture for the README
 # The GUI draws offscreen. Sixteen colors keep the file small.
-picture: $(FLOW_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $(FLOW_DIR))/placed.png openroad -no_init -gui flow/picture.tcl
-	convert $(FLOW_DIR)/placed.png -colors 16 -strip PNG8:runs/amiens_rmu_placed.png
+picture: $(FLOW_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW_DIR)/6_final.odb PICTURE=$(abspath $(FLOW_DIR))/routed.png \
+	  openroad -no_init -gui flow/picture.tcl
+	convert $(FLOW_DIR)/routed.png -colors 16 -strip PNG8:runs/amiens_rmu_routed.png
 
 test:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/test
@@ -230,3 +270,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 -include model/model.mk
+
+# Kit-update ECO and hand-off views
+-include eco/eco.mk
+-include flow/handoff.mk

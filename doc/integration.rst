@@ -3,18 +3,20 @@ Amiens-RMU integration notes
 
 ``amiens_rmu`` is a hard block for one memory partition, and the chip has 16
 of them. Each lies in the strip between its L2 slice to the north and its
-memory controllers to the south, as a 4:1 rectangle with its long edges facing
-both neighbours. The outline is fixed at RTL freeze from the measured cell
-area. The plan gives a core of about 316 x 79 um, and a die of about
-332 x 83 um with 2 um margins on the long edges. What the block does at its
-ports is in the interface document (Amiens-RMU interface).
+memory controllers to the south. The die is 354.186 x 88.560 um, a 4:1
+rectangle with its long edges facing both neighbours, and the block is one
+flat level with 12 SRAM macros inside. What it does at its ports is specified
+in the interface document (Amiens-RMU interface). This page gives what the
+chip needs to place, connect and time it.
 
-Ports by edge
--------------
+Pins
+----
+
+Every signal pin sits on the die edge that faces the logic it connects to.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 38
+   :widths: 10 46 10 34
 
    * - Edge
      - Ports
@@ -23,159 +25,390 @@ Ports by edge
    * - north
      - ``l2_rd_*``, ``l2_wr_*``
      - 116
-     - over the centre of the block, where the ingress registers are
+     - over the centre, above the ingress registers
    * - south
-     - ``hbm_*``, ``link_*``
-     - 204
-     - lane 0 under the west bank, lane 1 under the east bank
-   * - south
-     - ``fill_*``
-     - 101
-     - over the centre, beside the fill unit
+     - ``hbm_*``, ``link_*`` lane 0, ``fill_*``, ``hbm_*``, ``link_*`` lane 1
+     - 305
+     - lane 0 under the west bank, fill ports under the centre, lane 1
+       under the east bank
    * - west
      - ``ce_*``
      - 118
-     - whole west edge
+     - middle of the edge
    * - east
      - ``axil_*``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - 129
-     - whole east edge
+     - middle of the edge, ``clk`` at its centre
 
-Each interface's pins are grouped over the logic that registers them, and
-within a group a bus keeps its bit order along the edge. The pin order file
-that the floorplan stage writes gives every pin's edge and position, and the
-LEF gives the shapes. The ECO keeps every port in place, so both databases
-have the same pins.
+Pins on the north and south edges are on M5, those on the east and west edges
+on M4, at a pitch of 0.096 um or more. The floorplan gives each interface a
+stretch of its edge, and the pin placer orders the pins within it, so the bits
+of a bus are not in order along the edge and the buses of one interface are
+interleaved. Each lane of the
+egress ports holds bits 39:0 or 79:40 of ``addr``, 7:0 or 15:8 of ``tag`` and
+bit 0 or 1 of the other signals. The pin placer put the byte-offset bits
+of ``axil_awaddr`` and ``axil_araddr``, which the block does not read, and
+``scan_in``, at the south end of the east edge.
 
-Every input is registered right behind its pin and every output comes from a
-register, with no path from an input pin to an output pin. The budgets below
-are for a BUFx4_ASAP7_75t_R driver and a 10 fF load on every port.
+``scripts/pin_order.tcl`` writes the pin order from a database. For every pin
+it gives the edge, the order along the edge, the layer and the centre in um
+from the die's lower left corner. Pins are numbered west to east on the north
+and south edges and south to north on the east and west edges. ``make
+handoff`` runs it on both handed-off databases (``amiens_rmu.pins``), and the
+ECO keeps every port in place, so the two files must be equal. The table
+below is the script's summary (``amiens_rmu_pins.rst``), copied here from the
+placed database, whose pins are those of the floorplan stage. A port whose
+pins lie more than 10 um apart on one edge gets a row for each group.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 25 25
+======  ==========================  ====  =========  =========  ==========
+Edge    Port                        Pins  From (um)  To (um)    Bit order
+======  ==========================  ====  =========  =========  ==========
+north   ``l2_rd_addr[47:0]``        48    166.476    177.324    mixed
+north   ``l2_rd_tag[7:0]``          8     166.572    174.540    mixed
+north   ``l2_wr_addr[47:0]``        48    166.860    177.420    mixed
+north   ``l2_wr_tag[7:0]``          8     167.244    176.652    mixed
+north   ``l2_wr_valid``             1     168.684    168.684
+north   ``l2_rd_valid``             1     172.428    172.428
+north   ``l2_rd_ready``             1     176.172    176.172
+north   ``l2_wr_ready``             1     177.516    177.516
+east    ``axil_araddr[1:0]``        2     2.028      2.124      ascending
+east    ``axil_awaddr[1:0]``        2     2.220      2.316      ascending
+east    ``scan_in[7:0]``            8     2.412      3.084      ascending
+east    ``scan_en``                 1     40.428     40.428
+east    ``axil_wstrb[3:0]``         4     40.524     48.972     mixed
+east    ``axil_rdata[31:0]``        32    40.620     51.468     mixed
+east    ``axil_wdata[31:0]``        32    41.100     51.660     mixed
+east    ``axil_wready``             1     41.484     41.484
+east    ``scan_out[7:0]``           8     41.964     50.796     mixed
+east    ``axil_bresp[1:0]``         2     42.156     47.724     descending
+east    ``axil_rvalid``             1     42.252     42.252
+east    ``axil_awready``            1     42.444     42.444
+east    ``axil_rresp[1:0]``         2     42.732     46.668     ascending
+east    ``axil_awaddr[11:2]``       10    42.828     49.548     mixed
+east    ``axil_irq``                1     43.020     43.020
+east    ``axil_araddr[11:2]``       10    43.596     50.892     mixed
+east    ``clk``                     1     44.268     44.268
+east    ``axil_arvalid``            1     44.748     44.748
+east    ``axil_bvalid``             1     45.132     45.132
+east    ``axil_rready``             1     45.324     45.324
+east    ``axil_aresetn``            1     46.476     46.476
+east    ``test_mode``               1     46.572     46.572
+east    ``axil_wvalid``             1     47.052     47.052
+east    ``axil_arready``            1     47.436     47.436
+east    ``rst_n``                   1     49.068     49.068
+east    ``axil_awvalid``            1     49.644     49.644
+east    ``axil_bready``             1     50.988     50.988
+east    ``axil_aclk``               1     51.756     51.756
+south   ``hbm_addr[39:0]``          40    108.492    118.188    mixed
+south   ``link_write[0]``           1     108.588    108.588
+south   ``link_valid[0]``           1     108.684    108.684
+south   ``link_tag[7:0]``           8     108.780    109.452    descending
+south   ``link_ready[0]``           1     109.548    109.548
+south   ``link_addr[39:0]``         40    109.644    113.388    mixed
+south   ``hbm_write[0]``            1     113.484    113.484
+south   ``hbm_valid[0]``            1     113.580    113.580
+south   ``hbm_tag[7:0]``            8     113.676    114.348    descending
+south   ``hbm_ready[0]``            1     114.444    114.444
+south   ``fill_rsp_frame[23:0]``    24    175.884    185.292    mixed
+south   ``fill_rsp_page[31:0]``     32    175.980    185.196    mixed
+south   ``fill_rsp_id[3:0]``        4     176.076    182.700    mixed
+south   ``fill_req_page[31:0]``     32    176.172    185.388    mixed
+south   ``fill_req_id[3:0]``        4     176.940    185.484    descending
+south   ``fill_rsp_valid``          1     177.228    177.228
+south   ``fill_req_ready``          1     179.724    179.724
+south   ``fill_rsp_device``         1     179.916    179.916
+south   ``fill_rsp_ready``          1     180.588    180.588
+south   ``fill_req_valid``          1     181.836    181.836
+south   ``link_addr[79:40]``        40    196.812    206.124    mixed
+south   ``hbm_ready[1]``            1     197.004    197.004
+south   ``link_tag[15:8]``          8     197.100    204.492    mixed
+south   ``hbm_addr[79:40]``         40    197.292    206.508    mixed
+south   ``hbm_tag[15:8]``           8     197.868    206.316    mixed
+south   ``link_valid[1]``           1     198.540    198.540
+south   ``hbm_valid[1]``            1     199.116    199.116
+south   ``link_ready[1]``           1     201.132    201.132
+south   ``hbm_write[1]``            1     203.244    203.244
+south   ``link_write[1]``           1     204.588    204.588
+west    ``ce_cmd_line[8:0]``        9     36.876     44.748     mixed
+west    ``ce_cmd_slot[4:0]``        5     36.972     47.244     mixed
+west    ``ce_cmd_page[31:0]``       32    37.068     48.108     mixed
+west    ``ce_cmd_new_frame[23:0]``  24    37.164     46.572     mixed
+west    ``ce_rsp_slot[4:0]``        5     37.260     46.284     mixed
+west    ``ce_cmd_old_frame[23:0]``  24    37.548     47.532     mixed
+west    ``ce_cmd_new_device``       1     37.740     37.740
+west    ``ce_rsp_line[8:0]``        9     37.932     47.916     mixed
+west    ``ce_cmd_valid``            1     38.028     38.028
+west    ``ce_rsp_status[1:0]``      2     39.468     46.860     descending
+west    ``ce_cmd_ready``            1     39.852     39.852
+west    ``ce_cmd_op[1:0]``          2     40.044     40.428     descending
+west    ``ce_cmd_old_device``       1     40.812     40.812
+west    ``ce_rsp_valid``            1     41.484     41.484
+west    ``ce_rsp_ready``            1     41.676     41.676
+======  ==========================  ====  =========  =========  ==========
 
-   * - Ports
-     - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-   * - ``l2_*``
-     - ``clk``
-     - 420
-     - 420
-   * - ``hbm_*``, ``link_*``
-     - ``clk``
-     - 450
-     - 450
-   * - ``fill_*``
-     - ``clk``
-     - 500
-     - 450
-   * - ``ce_*``
-     - ``clk``
-     - 600
-     - 600
-   * - ``axil_*``
-     - ``axil_aclk``
-     - 1,100
-     - 1,100
-   * - ``scan_in``, ``scan_out``
-     - ``clk``
-     - 40% of the period
-     - 40% of the period
-
-In scan shift every port has 4 ns each way at 100 MHz.
+The supply pins are 16 VDD and 16 VSS straps on M9, 1.6 um wide, which run
+north to south across the whole block at a pitch of 21.6 um for each net. The
+pin file lists them after the signal pins.
 
 Clocks
 ------
 
-``clk`` (900 MHz) enters on the east edge and is the only clock input. The
-block divides it by two internally for its AXI4-Lite registers and forwards
-the divided clock on ``axil_aclk``. The AXI4-Lite master must be clocked from
-``axil_aclk``, and its budget of 1.1 ns each way is taken at that pin. Every
-rising edge of ``axil_aclk`` comes from a rising edge of ``clk``, so the two
-are synchronous and no crossing logic is needed outside the block.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 40
+
+   * - Clock
+     - Source
+     - Period (func)
+     - Use
+   * - ``clk``
+     - input pin ``clk``
+     - 1.111 ns
+     - every port except the AXI4-Lite port
+   * - ``axil_clk``
+     - divider inside the block
+     - 2.222 ns
+     - AXI4-Lite registers
+   * - ``axil_aclk``
+     - output pin ``axil_aclk``
+     - 2.222 ns
+     - forwarded ``axil_clk``, clocks the AXI4-Lite master
+
+``clk`` is the only clock input. The block divides it by two with a clock
+gate whose enable toggles on ``clk``, so ``axil_clk`` is high during the first
+half of every other ``clk`` period, and each of its rising edges is a rising
+edge of ``clk``. The divided clock leaves the block on ``axil_aclk`` from its
+own leaf of the tree. The AXI4-Lite master must be clocked from
+``axil_aclk``, and is then synchronous to the block without crossing logic.
 ``axil_aclk`` stops while the core is in reset.
 
-In scan shift, ``scan_en`` and ``test_mode`` are 1, ``clk`` runs at 100 MHz
-and every register inside is clocked by ``clk``. In functional mode both must
-be 0. There are eight scan chains, from ``scan_in[7:0]`` to
-``scan_out[7:0]``.
+In scan shift, ``scan_en`` and ``test_mode`` are 1 and ``clk`` runs at
+100 MHz. The divider's gate is then forced on, so every register inside is
+clocked by ``clk``, and ``axil_aclk`` is not used. In functional mode both
+test inputs must be 0. There are eight chains, from ``scan_in[7:0]`` to
+``scan_out[7:0]``, and capture uses the functional clocks.
 
-Reset sequencing
-----------------
+Resets
+------
 
 ``rst_n`` resets the core and ``axil_aresetn`` the register interface. Both
-are active low and asynchronous at the pins, and each is synchronized inside
-the block, so the chip needs no synchronizer of its own.
+are active low and asynchronous at the pins, and each passes a three-stage
+synchronizer inside the block, so the chip needs none. In test mode the
+synchronizers are bypassed and the pins reset the registers directly.
 
-At power-up both are asserted together. ``rst_n`` is released first.
-``axil_aclk`` starts only once the core has left reset, and
-``axil_aresetn`` must then stay low for at least four rising edges of
-``axil_aclk`` so that the register logic is reset before it is released.
-After every core reset the block ignores writes of ``EPOCH_NOW``,
-``COUNTER_QUERY`` and ``L2_RESUME`` taken at the first four rising edges of
-``axil_aclk``, as the interface document describes under Core reset alone.
+At power-up both are asserted. ``rst_n`` is released first, and
+``axil_aclk`` starts once the core has left reset. ``axil_aresetn`` must then
+stay low for at least four rising edges of ``axil_aclk`` before it is
+released. The L2 command channels stay closed after power-up, so software
+writes ``L2_RESUME`` once the register interface is out of reset.
 
-Either reset can be applied alone later. A core reset stops ``axil_aclk``, and
-the register interface resumes where it stopped when the clock returns. A
-register reset leaves the core running. The copy engine must be reset with the
-core, and the fill responder should be. The block drops a fill response that
-outlives a core reset unless its id and page match a fill sent after the reset,
-and answers leftover line requests, line dones and commits with an error, but a
-copy in progress is lost with the core's slots. A responder that is not reset
-with the core must therefore answer the requests it held from before the reset
-with a mapping read after it, because the block takes such a response for the
-answer to the new fill. The copy engine must also give the fill responder the
-new mapping of a page before it sends the commit. Requests taken from the L2
-slice and not yet sent out are lost in a core reset. After a core reset the L2
-and copy-engine readys stay low for about 260 cycles while the cache is
-cleared.
+Either reset can be applied alone later. A register reset leaves the core
+running. A core reset loses everything in flight inside the core, stops
+``axil_aclk`` (the register interface pauses and resumes where it stopped),
+and keeps the L2 and copy-engine readys low for about 260 cycles while the
+cache is cleared. The L2 channels then stay closed until software reopens
+them, which must follow this order (interface document, Resuming after a core
+reset):
 
-In test mode the synchronizers are bypassed and the reset pins act directly,
-so scan capture controls reset.
+1. The copy engine waits for ``ce_cmd_ready`` and posts every move that was
+   unfinished at the reset into a free slot, with the first line not yet
+   reported done.
+2. A move whose lines were all reported done but whose commit had not
+   completed takes no slot. The copy engine gives the fill responder its new
+   mapping instead.
+3. The fill responder is reset with the core, or drops every request it held
+   from before the reset.
+4. Software writes ``L2_RESUME`` with bit 0 set once the acks of step 1 have
+   come. The L2 readys rise 3 cycles after the write is taken.
 
-Power
------
+The block ignores a write of ``EPOCH_NOW``, ``COUNTER_QUERY`` or ``L2_RESUME``
+taken at the first four ``axil_aclk`` edges after a core reset, so software
+waits for the fifth. The block drops a fill response from before the reset
+unless its id and page match a new fill, and answers a leftover line request,
+line done or commit with an error. A fill responder that is not reset with
+the core must therefore follow step 3.
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. Its
-supply pins are the wide M9 straps, which run the length of the block, and the
-chip grid connects to them. Signals use M1 to M7, and M8 and M9 carry power
-only, so nothing can be routed over the block.
+Port budgets
+------------
 
-The block is signed off at 3% static IR drop per rail, measured from its M9
-pins, with the macros at 3.5 mW for each 256x64 and 3 mW for each 128x64. The
-drop of the chip grid down to those pins adds to it, so the chip budget must
-leave room for both.
+Every input is registered right behind its pin and every output comes from a
+register, with no path from an input pin to an output pin. The budgets below
+are the time allowed outside the block, for a BUFx4_ASAP7_75t_R driver and a
+10 fF load on every pin. The minimum outside delay is 0 on every port, so
+hold is met inside the block however short the chip's paths are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``l2_rd_*``, ``l2_wr_*``
+     - ``clk``
+     - 0.42
+     - 0.42
+   * - ``hbm_*``, ``link_*``
+     - ``clk``
+     - 0.45
+     - 0.45
+   * - ``fill_*``
+     - ``clk``
+     - 0.50
+     - 0.45
+   * - ``ce_*``
+     - ``clk``
+     - 0.60
+     - 0.60
+   * - ``axil_*``
+     - ``axil_aclk``
+     - 1.1
+     - 1.1
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - every port in scan shift
+     - ``clk``
+     - 4.0
+     - 4.0
+
+The ``clk`` budgets count from the mean arrival of ``clk`` at the block's
+own registers, not from the ``clk`` pin, so the chip must allow for the
+block's insertion delay, which the Liberty views give. The AXI4-Lite budgets
+count from the edge of ``axil_aclk`` at its pin. ``rst_n`` and
+``axil_aresetn`` only need to reach their synchronizers within one ``clk``
+period and have no hold requirement.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
+Signals use M1 to M7 only, and M8 and M9 carry the block's own grid, so
+nothing of the chip can be routed over it. The chip grid connects to the M9
+straps from above.
+
+The block is held to 3% static IR drop on each rail, 18.9 mV at 0.63 V,
+measured from its M9 straps with every SRAM at full load (3.5 mW for each
+256x64 and 3 mW for each 128x64). The drop of the chip grid down to the
+straps adds to it, so the chip's budget must leave room for the block's share
+as measured below. The figures are the sign-off command's static IR drop
+check on each routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Rail
+     - Budget
+     - Frozen block
+     - ECO
+   * - VDD
+     - 18.9 mV (3%)
+     -
+     -
+   * - VSS
+     - 18.9 mV (3%)
+     -
+     -
 
 Hand-off views
 --------------
 
+``make handoff`` writes the views of the frozen block into
+``build/handoff/frozen/`` and those of the kit-update ECO into
+``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
+for one of them. Each is read from a finished database and never starts a
+flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - layout of the routed block, frozen and ECO
-   * - LEF
-     - abstract with outline, pins and blockages (the same for both)
-   * - Liberty
-     - timing model of the block at the slow and fast corners
-   * - netlist
-     - Verilog gate-level netlist, frozen and ECO
-   * - SPEF
-     - parasitics extracted from the routed databases
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-   * - pin order
-     - edge and position of every pin, from the floorplan stage
+   * - ``amiens_rmu.odb``
+     - routed database
+   * - ``amiens_rmu.gds``
+     - layout, with the SRAMs as empty cells named as in their LEF
+   * - ``amiens_rmu.lef``
+     - abstract with outline, pins and blockages, every used layer blocked
+       over the whole block
+   * - ``amiens_rmu_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of each corner
+   * - ``amiens_rmu.v``
+     - gate-level netlist without fill, decap and tap cells
+   * - ``amiens_rmu_pg.v``
+     - gate-level netlist with supplies and every instance
+   * - ``amiens_rmu_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each corner
+   * - ``amiens_rmu_func.sdc``, ``amiens_rmu_shift.sdc``
+     - constraints of each mode, as read on the extracted block
+   * - ``amiens_rmu.pins``, ``amiens_rmu_pins.rst``
+     - pin order and its summary
 
-The Makefile builds every view from a clean checkout with the installed tools.
-None of them exists yet. They are produced by the later stages of the flow
-(routing, extraction and view generation), first for the frozen database and
-then for the ECO. The macros have only abstract and typical-only models, so
-the block's timing figures that involve them, and its Liberty model, are
-estimates until better SRAM views are available.
+The corners are those of the kit's Liberty: SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). The kit has one extraction rule set, so the three
+SPEF files of a database are equal. The ECO is extracted with the updated
+kit's rules, which carry 10% more capacitance on M2 to M5.
+
+Each timing model is written in a session of its own, because with several
+corners loaded the fast model takes the slow corner's clock-to-output. A
+model can only refer to clock input pins, so the models time the AXI4-Lite
+pins against ``clk``, and give ``axil_aclk`` an arc from ``clk``. At the
+chip, ``axil_aclk`` is a clock generated on the block's pin from ``clk``
+(edges 1, 2 and 5). The AXI4-Lite paths between the master and the block then
+get a setup multiplier of 2 and a hold multiplier of 1 in ``clk`` cycles, at
+the capture end for the block's inputs and at the launch end for its outputs,
+because both ends switch only at every other ``clk`` edge. The models leave
+out the drivers of the input pins, which the chip supplies.
+
+The constraints are written by the timer from ``flow/amiens_rmu.sdc`` with
+the mode selected by ``SIGNOFF_MODE``, in ps and fF. Every port delay is
+written out for each port, and those on ``clk`` name the register whose clock
+arrival is nearest the mean at every corner as their reference pin.
+
+What the views leave out
+------------------------
+
+The timing models hold only the paths between the pins and the registers
+behind them, with the clock's insertion delay. They carry no power, no OCV
+derate and no clock uncertainty, which the chip applies itself. Every port is
+registered, so no path of the models passes through an SRAM.
+
+The kit's SRAM views are typical only. Inside the block every corner times
+the SRAMs with their typical figures, derated by 10% in the block's own
+sign-off, so the block's internal slack through an SRAM, its power and its IR
+drop are estimates. The kit has no layout for its SRAMs, so the GDS holds
+them as empty cells.
+
+Kit-update ECO
+--------------
+
+The kit update bans every SLVT flop and latch and the two strongest SLVT
+buffers and inverters, and raises the capacitance of M2 to M5 by 10%. The ECO
+is applied to the frozen routed database and keeps every macro and port in
+place, so the pins, the LEF outline and the supply straps are the same in
+both hand-off folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Change
+     - Frozen block
+     - ECO
+   * - banned cells placed
+     -
+     -
+   * - standard cells
+     -
+     -
+   * - worst setup slack at SS (ps)
+     -
+     -
+   * - worst hold slack at FF (ps)
+     -
+     -

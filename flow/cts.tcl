@@ -380,7 +380,9 @@ for {set pass 1} {$pass <= 7} {incr pass} {
 }
 
 # Legalization
-detailed_placement
+# The builder can drop a leaf buffer over an SRAM, beyond the legalizer's
+# default reach from any row, so cells may move up to 100 um.
+detailed_placement -max_displacement {100 60}
 
 # Propagated clocks
 # The port budgets count from the tree's mean arrival, so the SDC is read again.
@@ -396,79 +398,11 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Timing repair in func
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
-
-# Hold margin at the core ports
-# One corner at a time, as sign-off times it, the copy-engine and fill
-# response inputs came out up to 17 ps short of the two-corner repair, because
-# the register that at_mean_arrival picks differs. Paths from the core inputs
-# get a second repair with more margin. The AXI4-Lite inputs are left out
-# because the two-corner session already times them pessimistically.
-set excluded_inputs {}
-foreach port [all_inputs] {
-  set name [get_name $port]
-  if {[string match axil_* $name] || $name in {clk rst_n}} {
-    lappend excluded_inputs $port
-  }
-}
-set_false_path -hold -from [all_registers]
-set_false_path -hold -from $excluded_inputs
-repair_timing -hold -hold_margin 25
-unset_path_exceptions -hold -from [all_registers]
-unset_path_exceptions -hold -from $excluded_inputs
-
-# Hold at the synchronizers in shift
-# In shift the reset pins reach the first stage of their synchronizers with a
-# hold check, which func leaves out. repair_timing leaves these nets alone
-# because a port drives them, so buffers go in one at a time until the slack
-# clears 10 ps. axil_aresetn is timed against the divided clock, which shows a
-# false miss with both corners loaded, so each chain stops at six buffers
-# (about 65 ps at the fast corner). read_sdc adds to the constraints already
-# read, so the func exception on the reset pins is lifted first. scan_en is
-# left free because OpenSTA passes no clock edge through an ICG whose SE is
-# held at 1.
-set ::env(SIGNOFF_MODE) shift
-read_sdc flow/amiens_rmu.sdc
-unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -hold -from [get_ports {rst_n axil_aresetn}]
-set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-foreach {port stage} {rst_n u_core_reset.stage axil_aresetn u_axil_reset.stage} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[string match "${stage}*" [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "D"} {
-      set target $iterm
-    }
-  }
-  set pin [get_pins [[$target getInst] getName]/D]
-  lassign [[$target getInst] getLocation] x y
-  for {set count 0} {$count < 6} {incr count} {
-    estimate_parasitics -placement
-    set slack [get_property $pin slack_min]
-    if {$slack >= 10.0} {
-      break
-    }
-    set net [$target getNet]
-    set buffer [odb::dbInst_create $block $hold_master ${port}_hold_$count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $target disconnect
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${port}_hold_net$count]
-    [$buffer findITerm Y] connect $net
-    $target connect $net
-  }
-  puts "synchronizer on $port: $count hold buffers, last measured slack [format %.1f $slack] ps"
-}
-unset ::env(SIGNOFF_MODE)
-read_constraints
-
-# Legalization
-detailed_placement
+# Timing repair follows in sessions of one corner each (flow/repair.tcl).
 optimize_mirroring
 check_placement -verbose
 global_connect
-write_db $flow_dir/4_cts.odb
+write_db $flow_dir/4_1_tree.odb
 
 # Clock tree
 estimate_parasitics -placement

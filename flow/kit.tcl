@@ -12,8 +12,16 @@ set_thread_count $::env(NUM_CORES)
 suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# A session loads the corners in KIT_CORNERS (slow, typical, fast). Timing
+# repair loads one, because with several loaded the divided axil_clk takes
+# the slow corner's latency up to its divider at the fast corner too.
+set kit_corners {slow fast}
+if {[info exists ::env(KIT_CORNERS)]} {
+  set kit_corners $::env(KIT_CORNERS)
+}
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz

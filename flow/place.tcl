@@ -13,6 +13,47 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Scan flops
 source flow/scan_swap.tcl
 
+# Port buffers
+# Every input and output gets a buffer of its own next to the pin, so that
+# the outside sees one known load and driver. buffer_ports skips inputs under
+# case analysis (test_mode), and the scan enable has its own tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# axil_aclk stays on the divider gate's net, where the clock tree stage finds
+# it and moves it to a leaf of its own.
+set aclk [$block findBTerm axil_aclk]
+set aclk_net [$aclk getNet]
+foreach iterm [$aclk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    set source [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    $aclk disconnect
+    odb::dbNet_destroy $aclk_net
+    $aclk connect $source
+    puts "port buffer taken off axil_aclk"
+    break
+  }
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || $name in {clk scan_en} || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set safe [regsub -all {[^A-Za-z0-9_]} $name _]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name input_buffer_$safe -net_name ${safe}_buffered
+  puts "port buffer inserted on $name"
+}
+
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.60
 
@@ -27,7 +68,7 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 
 # Electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legalization
 detailed_placement

@@ -32,23 +32,19 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Electrical repair
-# A wire buffer can land over an SRAM, more than the legalizer's default
-# reach from any row, so legalization may move cells up to 100 um.
-repair_design
+# Repair at the slow corner
+# The session loads the slow corner alone, so hold is left to the repair on
+# the routed database. Slew and capacitance keep a margin, because extracted
+# wires come out heavier than the global route's estimate, and setup keeps
+# 20 ps, which with the usual gain after detailed routing aims at the 40 ps
+# that the kit update is expected to take. A wire buffer can land over an
+# SRAM, more than the legalizer's default reach from any row, so legalization
+# may move cells up to 100 um.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
-global_route -end_incremental -congestion_report_file $flow_dir/5_route_congestion_design.rpt
-
-# Timing repair
-# Hold should be closed by the clock tree, so the buffers added here are
-# capped at 3% of the instances to keep a bad tree from filling the rows.
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 3
-global_route -start_incremental
-detailed_placement -max_displacement {100 60}
-global_route -end_incremental -congestion_report_file $flow_dir/5_route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/5_route_congestion_repair.rpt
 
 # Antennas
 # The technology LEF has no antenna rules, so this finds nothing.
@@ -57,8 +53,7 @@ check_antennas
 
 # Timing after repair
 estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -143,6 +143,53 @@ proc best_sweep {points from_east before} {
   return [lindex $best 0]
 }
 
+# Gated groups
+# Each gate's subtree lands a few ps off the others, so a chain that steps
+# back and forth between the flops of neighbouring gates (the hot-page queue's
+# entries sit side by side) puts a hold check across that error at every hop.
+# Flops of one gate that lie close together are therefore taken in one run,
+# where the sweep first meets them.
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc group_gates {order} {
+  set members {}
+  foreach point $order {
+    set gate [gate_of [lindex $point 2]]
+    if {$gate ne ""} {
+      dict lappend members $gate $point
+    }
+  }
+  set compact {}
+  dict for {gate points} $members {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] > 1 && $span <= [ord::microns_to_dbu 20]} {
+      dict set compact $gate 1
+    }
+  }
+  set result {}
+  set done {}
+  foreach point $order {
+    set gate [gate_of [lindex $point 2]]
+    if {$gate eq "" || ![dict exists $compact $gate]} {
+      lappend result $point
+    } elseif {![dict exists $done $gate]} {
+      lappend result {*}[dict get $members $gate]
+      dict set done $gate 1
+    }
+  }
+  return $result
+}
+
 # Moves synchronizer stages in from the ends of a run of one clock
 proc keep_inside {run head} {
   global synchronizer
@@ -210,12 +257,12 @@ foreach output $outputs size $sizes {
   set before [port_centre scan_in\[$index\]]
   set runs {}
   if {$band == $register_band} {
-    set order [best_sweep $register_side 1 $before]
+    set order [group_gates [best_sweep $register_side 1 $before]]
     lappend runs [keep_inside $order 1]
     set before [lindex $order end]
   }
-  set west [best_sweep [lrange $members 0 $half-1] 1 $before]
-  set east [best_sweep [lrange $members $half end] 0 [lindex $west end]]
+  set west [group_gates [best_sweep [lrange $members 0 $half-1] 1 $before]]
+  set east [group_gates [best_sweep [lrange $members $half end] 0 [lindex $west end]]]
   lappend runs [keep_inside [concat $west $east] [expr {![llength $runs]}]]
   dict set chains $index $runs
   incr band
@@ -328,12 +375,23 @@ for {set index 0} {$index < $chain_count} {incr index} {
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [hop $previous_net $previous_point [centre $buffer]]
   incr wire [distance $previous_point [centre $buffer]]
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
+  # The port buffer may sit behind another buffer of the tie
+  set net $tie_net
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
       incr removed_ties
+      break
+    } elseif {[string match BUF* $master]} {
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upstream
+    } else {
+      break
     }
   }
 
