@@ -149,13 +149,19 @@ proc best_sweep {points from_east before} {
 # entries sit side by side) puts a hold check across that error at every hop.
 # Flops of one gate that lie close together are therefore taken in one run,
 # where the sweep first meets them.
+set gate_of_net {}
 proc gate_of {inst} {
+  global gate_of_net
   set net [[$inst findITerm CLK] getNet]
-  set driver [driver_of $net]
-  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    return [[$driver getInst] getName]
+  if {![dict exists $gate_of_net $net]} {
+    set driver [driver_of $net]
+    set gate ""
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [[$driver getInst] getName]
+    }
+    dict set gate_of_net $net $gate
   }
-  return ""
+  return [dict get $gate_of_net $net]
 }
 
 proc group_gates {order} {
