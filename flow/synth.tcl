@@ -1,20 +1,26 @@
-# Amiens-RMU synthesis: the platform's synthesis script, with flip-flop names kept
+# Amiens-RMU synthesis: the platform's synthesis script with register names kept
 #
-# The stock script names cells after the wires they drive (rename -wire) while
-# register buses are still whole, so single bits of a bus keep generated names,
-# and the sign-off comparison with the RTL cannot pair those registers by name.
-# Here each bus is split into bits first and the flip-flops alone are named
-# after their bit, ahead of the flip-flop mapping. The stock script is read at
-# run time and changed at that one line, which must occur exactly once.
+# The platform's script is read at run time and changed in two places, each of
+# which must occur exactly once. Unpacked arrays become registers before the
+# coarse passes, because opt_mem_widen joins a two-entry array written in one
+# cycle into one word named after entry 0, which the sign-off comparison with
+# the RTL cannot pair. Register buses are split into bits and the flip-flops
+# named after their bits ahead of mapping.
 
 set stock [file join $::env(SCRIPTS_DIR) synth.tcl]
 set handle [open $stock]
 set text [read $handle]
 close $handle
-set old "\nrenames -wire\n"
-set new "\nsplitnets\nrenames -wire t:*DFF*\nrenames -wire\n"
-if {[regexp -all -- [string map {- \\-} $old] $text] != 1} {
-  error "synth.tcl: the stock script no longer has exactly one 'renames -wire' line"
+set edits [list \
+  "\nhierarchy -check -top \$::env(DESIGN_NAME)\n" \
+  "\nhierarchy -check -top \$::env(DESIGN_NAME)\nyosys proc\nmemory_collect\nmemory_map\n" \
+  "\nrenames -wire\n" \
+  "\nsplitnets\nrenames -wire t:*DFF*\nrenames -wire\n"]
+foreach {old new} $edits {
+  set first [string first $old $text]
+  if {$first < 0 || $first != [string last $old $text]} {
+    error "synth.tcl: the platform's script does not hold '[string trim $old]' exactly once"
+  }
 }
-set text [string map [list $old $new] $text]
+set text [string map $edits $text]
 uplevel #0 $text
