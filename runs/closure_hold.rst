@@ -1,0 +1,102 @@
+Closure: hold, corners and the hot-page queue
+=============================================
+
+The first sign-off run failed hold at every corner (-19.0 ps at FF, 253
+endpoints, 224 of them scan inputs of the hot-page queue), after the clock-tree
+stage had put in 7,514 hold buffers with both corners loaded. With several
+corners in one OpenROAD session, the divided ``axil_clk`` takes the slow
+corner's latency up to its divider at the fast corner too, so that session's
+hold figures were neither the fast corner's nor the slow one's.
+
+Repair one corner a session
+---------------------------
+
+flow/kit.tcl now loads the corners named in ``KIT_CORNERS``. The clock-tree
+stage ends with the tree and its feeds (4_1_tree.odb), and flow/repair.tcl
+follows in five sessions with one corner loaded each. The reset
+synchronizers' shift-mode hold chains moved into the hold sessions. Global
+routing repairs at the slow corner alone, and flow/route_fix.tcl repairs the
+routed database with extracted wires, again one corner a round. Figures on
+placement parasitics, from the logs of this closure build::
+
+    repair setup at slow, before:  worst slack max -42.9   worst slack min -53.9
+    repair setup at slow, after:   worst slack max 40.6
+    repair hold at fast, before:   worst slack min -62.9   tns min -31462.9
+    [INFO RSZ-0046] Found 4884 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6919 hold buffers.
+    repair hold at fast, after:    worst slack min 4.9
+    repair hold at typical, before: worst slack min 10.7
+    [INFO RSZ-0033] No hold violations found.
+    repair hold at slow, before:   worst slack min 17.1
+    repair setup at slow, after:   worst slack max 40.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold buffers added
+   * - tree, before repair (slow)
+     - -42.9
+     - -53.9
+     -
+   * - setup, slow
+     - +40.6
+     - -53.9
+     - 0
+   * - hold, fast
+     - +203.2 (fast)
+     - +4.9
+     - 6,919, and 6 on the reset pins in shift
+   * - hold, typical
+     - +141.6 (typical)
+     - +10.7
+     - 0
+   * - hold, slow
+     - +1.2
+     - +17.1
+     - 0
+   * - setup, slow
+     - +40.9
+     - +17.1
+     - 0
+
+So the hold buffers fell only from 7,514 to 6,925, and all of them are
+needed at the fast corner with one corner loaded, which is how sign-off times
+it. The typical and slow corners needed none. The premise that most buffers
+sat on AXI4-Lite paths that pass with one corner loaded did not hold here.
+A census of the paths that missed hold at the fast corner before repair
+(the first 2,169 endpoints that report_checks returns, 4_2_setup.odb) gives
+1,350 scan inputs (Q to SI), 526 data inputs, about 290 SRAM inputs and 405
+paths from input ports.
+
+Hot-page queue
+--------------
+
+The scan chains now take the flops of one compact clock gate in one run
+(flow/scan_stitch.tcl), so a chain steps from one queue entry to the next only
+once an entry. That did not remove the misses: 263 hot-queue scan inputs
+still missed hold at the fast corner before repair. The paths show why::
+
+    clock_feed_6_1/Y (BUFx4_ASAP7_75t_L)      86.9   at the launching entry 26
+    u_hot_queue.g_entry[26].value[11]/CLK            223.9
+    clock_feed_7_1/Y (BUFx4_ASAP7_75t_L)     100.2   at the capturing entry 0
+    u_hot_queue.g_entry[0].value[0]/CLK              258.2
+    slack (VIOLATED)                                 -10.9
+
+    u_egress1.g_lane[0].g_entry[2].value[14]/CLK     203.1  (reference of scan_in)
+    u_hot_queue.g_entry[8].value[10]/CLK             260.5
+    scan_in[3] to u_hot_queue.g_entry[8].value[10]/SI  slack -55.1
+
+The clock-tree stage lands each feed (a tap buffer, padding and a driver
+beside the gates) on the register tree's mean arrival, measured at the slow
+corner, where the last pass left errors of -13 to +13 ps. The hot-page queue's
+feeds drive a long wire from the tap to the gates (87 to 103 ps in one stage
+at the fast corner). A wire's delay does not shrink from the slow to the fast
+corner as a buffer's does, so at the fast corner those entries are clocked
+about 55 ps after the register mean and up to 30 ps apart. This is the
+landing error between gated branches, and it is a corner effect of our own
+feeds. The fix is to measure each feed's landing at both corners and to
+repeat its long wire with buffers, so that the feed scales like the register
+tree. It needs a new clock-tree stage and was not done in this build.
