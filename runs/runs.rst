@@ -140,3 +140,33 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 3 (router), 3 (DRC deck), all at the clk pin
      - 17,643
      - signoff_first.rst
+   * - closure build, placement (port buffers, fixed outline)
+     - c297f33
+     - placed, stitched
+     - +13.7
+     - 0
+     - -7.4
+     - not run
+     - not run
+     - 16,669
+     - closure_hold.rst
+   * - closure build, tree and repair one corner a session
+     - c297f33
+     - clock tree, repair
+     - +40.9
+     - 0
+     - +4.9
+     - not run
+     - not run
+     - 17,522
+     - closure_hold.rst
+   * - closure build, global route and repair at SS
+     - c297f33
+     - global route
+     - +9.9
+     - 0
+     - -5.0 (SS)
+     - 0
+     - 21,352 after the first detailed-routing iteration
+     - 17,526
+     - closure_route.rst

@@ -23,7 +23,10 @@ proc microns {dbu} {
 }
 
 # Outline and starting utilization
-# The start counts the synthesized cells and the SRAMs against the core.
+# The start counts the synthesized cells and the SRAMs against the core. The
+# outline is fixed at RTL freeze (52.98% on the frozen netlist), so a later
+# synthesis moves the start, which must still round to 53%. The die must be
+# the frozen one.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $flow_dir/1_synth.odb
 set synth_area 0.0
@@ -39,9 +42,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start [expr {100.0 * $synth_area / $core_area}]
-result [expr {abs($start - 53.0) <= 0.1}] utilization [format "%.2f%% of the core at the start (53%% wanted)" $start]
+result [expr {$start >= 52.5 && $start < 53.5}] utilization [format "%.2f%% of the core at the start (53%% wanted)" $start]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-result [expr {$aspect >= 3.98 && $aspect <= 4.02}] outline [format "die %.3f x %.3f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+set frozen [expr {abs([microns [$die dx]] - 354.186) < 0.001 && abs([microns [$die dy]] - 88.560) < 0.001}]
+result [expr {$frozen && $aspect >= 3.98 && $aspect <= 4.02}] outline [format "die %.3f x %.3f um (354.186 x 88.560 frozen), %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
 
 # SRAM positions and orientations
 # Bank 0 from west to east: counters (MY), way 0 (R0), way 1 (MY), way 2 (R0),

@@ -1,0 +1,52 @@
+Closure: routing and its run time
+=================================
+
+The first routing took about 75 minutes of detailed routing at 14 threads.
+This record reads the closure build's routing log (commit c297f33,
+``make route`` with 12 threads) for where the time goes.
+
+Global route
+------------
+
+Global routing with the graded layer adjustments (M2 0.5, M3 0.4, M4 0.25,
+M5 to M7 0.15) finished in 52 s with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              409123        187113           45.74%             0 /  0 /  0
+    M3              649918        258975           39.85%             0 /  0 /  0
+    M4              656093        206096           31.41%             0 /  0 /  0
+    M5              787954         82227           10.44%             0 /  0 /  0
+    M6              584073        136289           23.33%             0 /  0 /  0
+    M7              623850          4887            0.78%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 635758 um
+
+Repair at the slow corner alone then took setup from -5.2 ps to +20.1 ps
+(12 slew violations, 23 buffers, 4 buffers and 3 resized cells for setup,
+the worst endpoint a fill-unit clock-gate enable). After the incremental
+reroute and legalization the session reported +9.9 ps of setup and -5.0 ps
+of hold at the slow corner.
+
+Detailed route
+--------------
+
+Pin access took 5 min 40 s. The first iteration of the detailed router then
+took 40 min 44 s and ended with 21,352 markers, almost all on M2 and M3::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0    225      0    128      0
+    EOL                  0    887      0    110      0     96      0     11
+    Metal Spacing       79    435      0   1029      0    400      0     77
+    Recheck             25   4633      0   2825      0    808      0     85
+    Short                0   1558     44    315     18    341      8     55
+    eolKeepOut           0   6045      0    476      0    475      0     39
+    [INFO DRT-0267] cpu time = 06:25:04, elapsed time = 00:40:44
+
+The second iteration, which again covers the whole die, ran at the same pace
+(50% after 24 minutes, 15,649 markers). The densest 10 um bins of the
+tree stage's database lie under bank 0 (x 40 to 100 um, y 10 to 40 um, up to
+74% of the bin) and in the east end (x 330 to 345 um, up to 78%), and 3,037
+of the 6,919 hold buffers sit in the 50 densest of 236 bins. So the router
+spends its time on M2 end-of-line keep-outs and shorts next to cell pins in
+rows that the hold buffers filled. The next build's remedies follow from
+that: fewer hold buffers, by feeds that land right at the fast corner
+(runs/closure_hold.rst), and room in those bins.
