@@ -41,12 +41,34 @@ took 40 min 44 s and ended with 21,352 markers, almost all on M2 and M3::
     eolKeepOut           0   6045      0    476      0    475      0     39
     [INFO DRT-0267] cpu time = 06:25:04, elapsed time = 00:40:44
 
-The second iteration, which again covers the whole die, ran at the same pace
-(50% after 24 minutes, 15,649 markers). The densest 10 um bins of the
-tree stage's database lie under bank 0 (x 40 to 100 um, y 10 to 40 um, up to
-74% of the bin) and in the east end (x 330 to 345 um, up to 78%), and 3,037
-of the 6,919 hold buffers sit in the 50 densest of 236 bins. So the router
-spends its time on M2 end-of-line keep-outs and shorts next to cell pins in
-rows that the hold buffers filled. The next build's remedies follow from
-that: fewer hold buffers, by feeds that land right at the fast corner
-(runs/closure_hold.rst), and room in those bins.
+The whole run took 3 h 4 min (24 h of CPU) and ended with 3 markers, all on
+``clk`` at its pin::
+
+    iteration  0    40 min 44 s   21,352 markers
+    iteration  1    54 min 48 s    2,566
+    iteration  2    41 min 25 s    1,411
+    iteration  3    19 min 41 s       32
+    iteration  4     2 min 38 s        6
+    iterations 5 to 39   1 to 2 min each, 4 then 2 or 3 markers
+    [INFO DRT-0267] cpu time = 24:04:19, elapsed time = 03:04:30, peak = 29377.77 (MB)
+
+    violation type: Rect Only       srcs: net:clk  (354.1380, 44.3280) - (354.1620, 44.3760) on Layer M4
+    violation type: Rect Only       srcs: net:clk  (354.1330, 44.3520) - (354.1620, 44.3760) on Layer M4
+    violation type: Lef58Enclosure  srcs: net:clk  (354.1440, 44.3520) - (354.1680, 44.3760) on Layer M4
+
+So the time goes into the first three iterations, which cover the whole die,
+and then into 36 iterations that cannot remove the markers at the ``clk`` pin.
+The pin, now 0.216 um across the edge, still leaves the router no legal way
+onto it: it is drawn 0.048 um deep and 0.216 um along the east edge, so a
+horizontal M4 wire meets a shape that is taller than it is long. Drawing the
+pin as an M4 wire of the layer's own width, longer into the die, is the next
+build's fix, and a marker count that has not changed for five iterations
+should end the run.
+
+The densest 10 um bins of the tree stage's database lie under bank 0 (x 40
+to 100 um, y 10 to 40 um, up to 74% of the bin) and in the east end (x 330 to
+345 um, up to 78%), and 3,037 of the 6,919 hold buffers sit in the 50 densest
+of 236 bins. Most of the first iterations' markers are M2 end-of-line
+keep-outs and shorts next to cell pins, in rows that the hold buffers filled.
+The remedies follow from that: fewer hold buffers, by feeds that land right
+at the fast corner (runs/closure_hold.rst), and room in those bins.

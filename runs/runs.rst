@@ -170,3 +170,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 21,352 after the first detailed-routing iteration
      - 17,526
      - closure_route.rst
+   * - closure build, detailed route (3 h 4 min at 12 threads)
+     - c297f33
+     - routed
+     - not extracted
+     -
+     -
+     - 0
+     - 3 (router), all at the clk pin
+     - 17,526
+     - closure_route.rst

@@ -8,19 +8,19 @@ steers every access to the old or the new copy while the copy engine moves a
 page, and per-page counters report hot pages over AXI4-Lite. The block is
 `amiens_rmu`, one flat level on ASAP7 at 900 MHz, with 12 SRAM macros.
 
-![Placed layout](runs/amiens_rmu_placed.png)
+![Routed layout](runs/amiens_rmu_routed.png)
 
 ## Targets and results
 
 The RTL is frozen at af3a636. The bench figures are from `make test` on that
 RTL. The layout figures are from this machine's closure build of commit
-c297f33 in `build/flow`, from synthesis through global routing and repair.
-That build's detailed routing was still running when these figures were
-written, so nothing below was measured with extracted wires, and the last
-full sign-off run remains the first one (runs/signoff_first.rst, on the
-previous flow). Everything through an SRAM rests on the typical-only SRAM
-views, so those figures, power and IR drop are estimates. The block is one
-flat level, so its timing is already flat.
+c297f33 in `build/flow`, routed to the GDS but without the repair stage on
+the routed database (`make final FIX_STEPS=`, because detailed routing took
+3 hours and left no time for the repair rounds), and from a partial sign-off
+run on it (`signoff run --only` all but rtl, lvs, drc, bench, coverage,
+mutants and gatesim; runs/signoff_closure.rst). Everything through an SRAM
+rests on the typical-only SRAM views, so those figures, power and IR drop are
+estimates. The block is one flat level, so its timing is already flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,17 +28,18 @@ flat level, so its timing is already flat.
 | Hit latency without contention | at most 8 cycles | 7 | bench, `+test=workload` |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | signoff coverage |
 | Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | signoff mutants |
-| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +40.9 ps on placement parasitics after the tree, +9.9 ps at global route after repair; not yet extracted | runs/closure_hold.rst, `5_route.log` |
-| Hold, every corner, func and shift | no violation | +4.9 ps at FF, +10.7 at TT, +17.1 at SS on placement parasitics after the tree (6,919 hold buffers, all for FF); -5.0 ps at SS at global route; not yet extracted | runs/closure_hold.rst |
-| Slew, capacitance, port buffers | Liberty and SDC limits | every input and output buffered (342 and 297 buffers); slew and capacitance repaired with 20% margin; not yet extracted | `3_place.log`, `5_route.log` |
-| Standard cells | about 50,000 | 62,542 at synthesis, 72,868 after the tree and its repair | `build/flow` |
+| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +1.3 ps at SS (fill-unit clock-gate enables), +167.3 at TT, +244.1 at FF; shift +4.76 ns; the 40 ps aim is not reached | signoff slack, runs/signoff_closure.rst |
+| Hold, every corner, func and shift | no violation | +8.0 ps at SS; -5.4 ps at TT (26 endpoints) and -11.4 ps at FF (188 endpoints), all hot-page queue scan inputs, open | signoff slack |
+| Slew, capacitance, port buffers | Liberty and SDC limits | every port buffered (pass); slew over 320 ps on 9 pins at SS (worst 322.8 ps), 7 at TT, 22 at FF (worst 335.8 ps), open | signoff electrical |
+| Standard cells | about 50,000 | 62,542 at synthesis, 72,868 after the tree and its repair (6,925 hold buffers, all for the fast corner) | `build/flow` |
 | Starting utilization | 53% | 52.98% (die 354.186 x 88.560 um, fixed), 60% at global route | floorplan stage, doc/plan.rst |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage |
-| Global routing | no overflow | 0 overflow, M2 at 45.7% | `5_route.log` |
-| Static IR drop | 3% per rail | 2.29% VDD, 2.93% VSS on the old grid; M8 pitch halved, about a quarter less in our own model, not yet measured by signoff | runs/closure_ir.rst |
-| Equivalence of the final netlist with the RTL | pass | cause found (Yosys widened two-entry arrays into one word), fixed in synthesis at ca2f732: rtl passes 7 of 7 on a stitched database of that synthesis | runs/closure_rtl.rst |
+| Routing | no overflow, no marker | global route 0 overflow; detailed route 3 h 4 min at 12 threads, 3 markers left at the `clk` pin, open | runs/closure_route.rst |
+| Static IR drop | 3% per rail | 1.66% VDD, 1.67% VSS (2.29% and 2.93% before the M8 straps were doubled) | signoff ir solver lines, runs/signoff_closure.rst |
+| Equivalence of the final netlist with the RTL | pass | fails on this build's netlist; cause found (Yosys widened two-entry arrays into one word) and fixed in synthesis at ca2f732, where rtl passes 7 of 7 on a stitched database | runs/closure_rtl.rst |
 | Early sign-off on the placed database | pass | pass (lock, placement, exceptions, constrained, sdc) | `signoff run --early` |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not run on this build; the last run, on the previous flow, ended SIGNOFF FAIL | runs/signoff_first.rst |
+| Final netlist against synthesis, crossings, structure, placement, macros, grid, power | pass | pass | runs/signoff_closure.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: the partial run on this build failed slack (hold) and electrical (slew); rtl fails on this build's netlist and is fixed in synthesis since | runs/signoff_closure.rst |
 
 ## What is closed and what is open
 
@@ -57,16 +58,20 @@ was added (`make fix`), scan stitching went from 599 s to 11 s, CI runs the
 bench beside the flow, and the cause of the rtl check's failure was found and
 fixed in synthesis.
 
-Open: the block is not signed off. The closure build has not finished
-detailed routing, so every routed figure (extracted setup and hold, slew,
-IR drop, DRC at the `clk` pin) is still to be measured, and the synthesis
-fix of ca2f732 needs a new build. Hold repair needs 6,919 buffers at the fast
-corner, and the clock-tree feeds of gated branches land about 55 ps late at
-that corner because their long wires do not scale like the register tree
-(runs/closure_hold.rst). Detailed routing is slow (the first iteration took
-41 minutes at 12 threads with 21,352 markers, most of them on M2). The
-kit-update ECO stage is written but has not run on a routed database of this
-build. Each item stands in signoff/pending.
+Open: the block is not signed off. On the closure build, routed but without
+the repair rounds on the routed database, setup meets at every corner with
+1.3 ps to spare at SS (the 40 ps aim for the kit update is not reached), and
+hold misses by 11.4 ps at FF and 5.4 ps at TT on hot-page queue scan inputs.
+The clock-tree feeds of gated branches land about 55 ps late at the fast
+corner because their long wires do not scale like the register tree, which
+also costs 6,925 hold buffers (runs/closure_hold.rst). Slew exceeds 320 ps on
+up to 22 pins. The `clk` pin, redrawn 0.216 um along the edge, still leaves 3
+router markers, and detailed routing spent 36 of its 40 iterations on them
+(3 hours in all, runs/closure_route.rst). The repair stage on the routed
+database (`make fix`) is written but has not run. The rtl check fails on this
+build's netlist; its cause is fixed in synthesis (ca2f732) and needs a new
+build. The kit-update ECO stage is not yet written into the repository. Each
+item stands in signoff/pending.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
