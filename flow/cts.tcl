@@ -90,21 +90,22 @@ proc clock_subtree {root} {
   return [list $nets $sinks]
 }
 
-# Latest rising arrival at an instance pin, in ps
-proc clock_arrival {iterm} {
+# Rising arrival at an instance pin, in ps: the latest of the loaded corners
+# (max, the slow corner) or the earliest (min, the fast corner)
+proc clock_arrival {iterm {min_max max}} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $min_max]
   if {$path eq "NULL"} {
     return ""
   }
   return [sta::time_sta_ui [$path arrival]]
 }
 
-proc mean_arrival {iterms} {
+proc mean_arrival {iterms {min_max max}} {
   set sum 0.0
   set count 0
   foreach iterm $iterms {
-    set time [clock_arrival $iterm]
+    set time [clock_arrival $iterm $min_max]
     if {$time ne ""} {
       set sum [expr {$sum + $time}]
       incr count
@@ -205,6 +206,7 @@ sta::worst_slack_cmd max
 proc landing {members} {
   set branch 0.0
   set landing 0.0
+  set landing_fast 0.0
   foreach iterm $members {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       set sinks [list $iterm]
@@ -214,9 +216,10 @@ proc landing {members} {
     set sink_mean [mean_arrival $sinks]
     set branch [expr {$branch + $sink_mean - [clock_arrival $iterm]}]
     set landing [expr {$landing + $sink_mean}]
+    set landing_fast [expr {$landing_fast + [mean_arrival $sinks min]}]
   }
   set count [llength $members]
-  return [list [expr {$branch / $count}] [expr {$landing / $count}]]
+  return [list [expr {$branch / $count}] [expr {$landing / $count}] [expr {$landing_fast / $count}]]
 }
 
 set feed_groups {}
@@ -256,14 +259,44 @@ foreach entry $register_tree {
   lappend taps [$driver findITerm A]
 }
 
-# Feed of one group: tap buffer, padding, driver
-# An SRAM clock pin loads 25 fF, so the SRAM drivers are BUFx12.
+# Feed of one group: tap buffer, repeaters, padding, driver
+# An SRAM clock pin loads 25 fF, so the SRAM drivers are BUFx12. A wire's
+# delay does not shrink from the slow to the fast corner as a buffer's does,
+# and a BUFx4 driving 180 um from the tap landed the hot-page queue's gates
+# about 55 ps after the register tree at the fast corner, with the landing set
+# at the slow one. So the wire from the tap gets a BUFx8 repeater every 60 um.
+# A repeater every 20 um was tried first: each BUFx4 stage took about 18 ps
+# at the slow corner, and the hot-page queue's feeds landed up to 208 ps late
+# with no tap early enough to make up for it.
+set feed_repeat_um 60.0
+
+# A repeater that would land on an SRAM or its halo goes just below it, into
+# the rows: the SRAMs stand flush with the north core edge, and a repeater
+# left over one would be legalized tens of um away from its wire.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 6000}] [expr {[$box yMin] - 3000}] \
+      [expr {[$box xMax] + 6000}] [expr {[$box yMax] + 3000}]]
+  }
+}
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set y [expr {$y0 - 1000}]
+    }
+  }
+  return [list $x $y]
+}
+
 proc build_feed {index members tap pads} {
   set block [ord::get_db_block]
   foreach iterm $members {
     $iterm disconnect
   }
-  for {set stage 0} {$stage < 30} {incr stage} {
+  for {set stage 0} {$stage < 60} {incr stage} {
     set inst [$block findInst clock_feed_${index}_$stage]
     if {$inst ne "NULL"} {
       odb::dbInst_destroy $inst
@@ -283,8 +316,10 @@ proc build_feed {index members tap pads} {
   set centre_x [expr {$sum_x / [llength $members]}]
   set centre_y [expr {$sum_y / [llength $members]}]
   lassign [[$tap getInst] getLocation] tap_x tap_y
+  set span [ord::dbu_to_microns [expr {abs($centre_x - $tap_x) + abs($centre_y - $tap_y)}]]
+  set repeaters [expr {int($span / $::feed_repeat_um)}]
   set input [$tap getNet]
-  set last [expr {$pads + 1}]
+  set last [expr {$repeaters + $pads + 1}]
   set driver BUFx4_ASAP7_75t_L
   if {[[[[lindex $members 0] getInst] getMaster] isBlock]} {
     set driver BUFx12_ASAP7_75t_L
@@ -293,12 +328,16 @@ proc build_feed {index members tap pads} {
     set master BUFx2_ASAP7_75t_L
     if {$stage == 0} {
       set master BUFx4_ASAP7_75t_L
+    } elseif {$stage <= $repeaters} {
+      set master BUFx8_ASAP7_75t_L
     } elseif {$stage == $last} {
       set master $driver
     }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_feed_${index}_$stage]
-    if {$stage == 0} {
-      $inst setLocation $tap_x $tap_y
+    if {$stage <= $repeaters} {
+      set fraction [expr {double($stage) / ($repeaters + 1)}]
+      $inst setLocation {*}[clear_of_macros [expr {round($tap_x + $fraction * ($centre_x - $tap_x))}] \
+        [expr {round($tap_y + $fraction * ($centre_y - $tap_y))}]]
     } else {
       $inst setLocation $centre_x $centre_y
     }
@@ -311,47 +350,84 @@ proc build_feed {index members tap pads} {
   foreach iterm $members {
     $iterm connect $input
   }
+  return $repeaters
 }
 
-proc earliest_tap {tap_arrivals anchor wanted} {
+# Expected delay of a feed from a tap to a group at the slow corner: the tap
+# buffer and the driver, and a repeater with its wire every feed_repeat_um of
+# the distance
+proc feed_estimate {tap anchor} {
+  return [expr {40.0 + 25.0 * int([pin_distance $anchor $tap] / $::feed_repeat_um)}]
+}
+
+# Tap whose expected landing comes closest to the wanted one without passing
+# it, nearer taps first among equals. Where none is early enough, the tap of
+# the earliest expected landing.
+proc pick_tap {tap_arrivals anchor wanted} {
   set best ""
-  set best_time -1e9
-  set radius 40.0
-  while {$best eq ""} {
-    foreach entry $tap_arrivals {
-      lassign $entry tap time
-      if {$time <= $wanted + 3.0 && $time > $best_time && [pin_distance $anchor $tap] <= $radius} {
+  set best_score 1e18
+  set best_landing 0.0
+  set earliest ""
+  set earliest_landing 1e18
+  foreach entry $tap_arrivals {
+    lassign $entry tap time
+    if {$time eq ""} {
+      continue
+    }
+    set landing [expr {$time + [feed_estimate $tap $anchor]}]
+    if {$landing < $earliest_landing} {
+      set earliest $tap
+      set earliest_landing $landing
+    }
+    if {$landing <= $wanted + 3.0} {
+      set score [expr {$wanted - $landing + 0.1 * [pin_distance $anchor $tap]}]
+      if {$score < $best_score} {
         set best $tap
-        set best_time $time
+        set best_score $score
+        set best_landing $landing
       }
     }
-    set radius [expr {$radius * 2}]
   }
-  return [list $best $best_time]
+  if {$best eq ""} {
+    return [list $earliest $earliest_landing]
+  }
+  return [list $best $best_landing]
 }
 
 # Tap choice and padding
-# The first pass guesses the feed at 40 ps. Later passes measure each feed's
-# landing, and move padding, or the tap if padding cannot absorb the error.
+# The first pass picks each feed's tap from the expected feed delay. Later
+# passes measure each feed's landing at the slow and at the fast corner,
+# against the register tree's mean at each, and move padding, or the tap if
+# padding cannot absorb the error. The error acted on is the mean of the two,
+# the fast one scaled to slow-corner delay by the register tree's own ratio.
 set feeds {}
 set pad_delay 12.0
 for {set pass 1} {$pass <= 7} {incr pass} {
   set target [mean_arrival $register_sinks]
+  set target_fast [mean_arrival $register_sinks min]
+  set scale [expr {$target / $target_fast}]
   set tap_arrivals {}
   foreach tap $taps {
     lappend tap_arrivals [list $tap [clock_arrival $tap]]
   }
   set rebuilt 0
-  set errors {}
+  set errors_slow {}
+  set errors_fast {}
   set index 0
+  set repeaters 0
   foreach members $feed_groups {
-    lassign [landing $members] branch landing
+    lassign [landing $members] branch landing landing_fast
+    set anchor [lindex $members 0]
     if {$pass == 1} {
-      lassign [earliest_tap $tap_arrivals [lindex $members 0] [expr {$target - $branch - 40.0}]] tap tap_time
-      set pads 0
+      set wanted [expr {$target - $branch}]
+      lassign [pick_tap $tap_arrivals $anchor $wanted] tap expected
+      set pads [expr {max(0, round(($wanted - $expected) / $pad_delay))}]
     } else {
-      set error [expr {$landing - $target}]
-      lappend errors [format %.0f $error]
+      set error_slow [expr {$landing - $target}]
+      set error_fast [expr {$landing_fast - $target_fast}]
+      set error [expr {($error_slow + $error_fast * $scale) / 2.0}]
+      lappend errors_slow [format %.0f $error_slow]
+      lappend errors_fast [format %.0f $error_fast]
       if {$pass == 7 || abs($error) <= 8.0} {
         incr index
         continue
@@ -361,28 +437,50 @@ for {set pass 1} {$pass <= 7} {incr pass} {
       if {$steps <= $pads} {
         set pads [expr {$pads - $steps}]
       } else {
-        set tap_time [clock_arrival $tap]
-        set remaining [expr {$error - $pads * $pad_delay}]
-        lassign [earliest_tap $tap_arrivals [lindex $members 0] [expr {$tap_time - $remaining}]] tap tap_time
-        set pads 0
+        set expected [expr {[clock_arrival $tap] + [feed_estimate $tap $anchor] + $pads * $pad_delay}]
+        set wanted [expr {$expected - $error}]
+        lassign [pick_tap $tap_arrivals $anchor $wanted] tap expected
+        set pads [expr {max(0, round(($wanted - $expected) / $pad_delay))}]
       }
     }
-    build_feed $index $members $tap $pads
+    incr repeaters [build_feed $index $members $tap $pads]
     dict set feeds $index [list $tap $pads]
     incr rebuilt
     incr index
   }
   if {$rebuilt} {
+    # Legalized in every pass, so that the next pass measures the feeds
+    # where they will stay. Legalizing only at the end moved the landings
+    # of several feeds by 20 to 30 ps after their last measurement.
+    detailed_placement -max_displacement {100 60}
     estimate_parasitics -placement
     sta::worst_slack_cmd max
   }
-  puts "feed pass $pass: register mean [format %.1f $target] ps, landing errors [lsort -integer $errors], $rebuilt feeds built"
+  puts "feed pass $pass: register mean [format %.1f $target] ps slow, [format %.1f $target_fast] ps fast, $rebuilt feeds built with $repeaters repeaters"
+  puts "  landing errors, slow: [lsort -integer $errors_slow]"
+  puts "  landing errors, fast: [lsort -integer $errors_fast]"
 }
 
 # Legalization
 # The builder can drop a leaf buffer over an SRAM, beyond the legalizer's
 # default reach from any row, so cells may move up to 100 um.
 detailed_placement -max_displacement {100 60}
+
+# Landing after legalization, measured as in the passes
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set target [mean_arrival $register_sinks]
+set target_fast [mean_arrival $register_sinks min]
+set errors_slow {}
+set errors_fast {}
+foreach members $feed_groups {
+  lassign [landing $members] branch landing landing_fast
+  lappend errors_slow [format %.0f [expr {$landing - $target}]]
+  lappend errors_fast [format %.0f [expr {$landing_fast - $target_fast}]]
+}
+puts "feeds after legalization: register mean [format %.1f $target] ps slow, [format %.1f $target_fast] ps fast"
+puts "  landing errors, slow: [lsort -integer $errors_slow]"
+puts "  landing errors, fast: [lsort -integer $errors_fast]"
 
 # Propagated clocks
 # The port budgets count from the tree's mean arrival, so the SDC is read again.
@@ -394,9 +492,8 @@ estimate_parasitics -placement
 # Tree before repair
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
+puts [format "tree before repair: worst slack max %.1f, tns max %.1f, worst slack min %.1f" \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 
 # Timing repair follows in sessions of one corner each (flow/repair.tcl).
 optimize_mirroring

@@ -173,10 +173,13 @@ set_io_pin_constraint -pin_names [pins l2_*] -region [format "top:%.3f-%.3f" $ce
 set_io_pin_constraint -pin_names [pins ce_*] -region left:*
 set_io_pin_constraint -pin_names [concat [pins axil_*] [pins scan_*] rst_n test_mode] -region right:*
 
-# The clock enters at the middle of the east edge. M4 allows only certain wire
-# widths (M4.W.3), so the pin is 0.216 um wide, one of them.
+# The clock enters at the middle of the east edge, on an M4 track. It is drawn
+# like every other M4 pin, as a wire of the layer's own width (0.024 um, in the
+# M4 width table, M4.W.3) reaching 0.084 um into the die. A 0.216 um wide,
+# 0.048 um long shape left the router three markers it could not clear
+# (RECTONLY and an enclosure rule at the via onto the pin).
 place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$die_height / 2}]] \
-  -pin_size {0.048 0.216} -force_to_die_boundary
+  -pin_size {0.084 0.024} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # Rows and taps
