@@ -70,7 +70,7 @@ $(FLOW_DIR)/route.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/fix.inputs: FORCE
-	$(call stamp,flow/kit.tcl flow/route_fix.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
+	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -126,20 +126,24 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.inputs
 	NUM_CORES=$(ROUTE_CORES) KIT_CORNERS=slow openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_route.log flow/route.tcl
 
 # Repair on the routed database with extracted wires, one corner a round,
-# each round routing its own changes
+# then one routing session for what the rounds changed
 FIX_STEPS := 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
   5_4_fix_hold_typical:typical:hold 5_5_fix_hold_slow:slow:hold
+FIX_ENV = KIT_UPDATE_DIR= FIX_DIR=$(FLOW_DIR) FIX_PREFIX=fix
 fix: $(FLOW_DIR)/5_fix.odb
 $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
+	rm -f $(FLOW_DIR)/setup_critical.txt
 	input=$(FLOW_DIR)/5_route.odb; \
 	for entry in $(FIX_STEPS); do \
 	  IFS=: read -r name corner step <<< "$$entry"; \
-	  FIX_IN=$$input FIX_OUT=$(FLOW_DIR)/$$name.odb.tmp KIT_CORNERS=$$corner FIX_STEP=$$step NUM_CORES=$(ROUTE_CORES) \
-	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl; \
+	  $(FIX_ENV) FIX_IN=$$input FIX_OUT=$(FLOW_DIR)/$$name.odb.tmp FIX_ROUND=$$name KIT_CORNERS=$$corner FIX_STEP=$$step \
+	    $(OPENROAD) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl; \
 	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
 	  input=$(FLOW_DIR)/$$name.odb; \
 	done; \
-	cp $$input $@
+	$(FIX_ENV) FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_6_fix_route.log flow/route_fix_route.tcl; \
+	mv $@.tmp $@
 
 final: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/final.inputs
@@ -253,15 +257,27 @@ early: $(FLOW_DIR)/3_place.odb
 ci: test place check-floorplan early
 
 # Full sign-off from a clean checkout: every stage to the GDS, then the command
-# and the project's own checks. A failing check does not stop the others, and
-# the target fails if any of them failed.
+# and the project's own checks on the frozen block; then the kit-update ECO on
+# a copy of its routed database, the command on the ECO's configuration and
+# the ECO's own checks. A failing check does not stop the others, and the
+# target fails if any of them failed.
 OWN_CHECKS := four-state four-state-case check-floorplan floorplan-case check-scan \
   scan-check-case check-final slvt-case scan-sim scan-sim-case
+ECO_CONFIG := signoff/amiens_rmu_eco.toml
+OWN_ECO_CHECKS := check-eco check-eco-case
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
 	signoff run $(CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	if $(MAKE) --no-print-directory eco; then \
+	  signoff run $(ECO_CONFIG) || status=1; \
+	else \
+	  echo "the kit-update ECO stage failed"; status=1; \
+	fi; \
+	for check in $(OWN_ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

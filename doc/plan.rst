@@ -735,6 +735,45 @@ densest part of the grid. The standard-cell current comes from the workload
 run's activity. The macro powers are the specification's full-load figures
 and are estimates, since the macro views carry no power of their own.
 
+Kit update
+----------
+
+The kit update after freeze bans every SLVT flop and latch and the two
+strongest SLVT buffers and inverters, and raises the capacitance of M2 to M5
+by 10%. ``make kit-update`` (scripts/kit_update.py) builds the ban and the
+scaled RC from the installed kit: the flops, latches and clock gates are the
+SLVT cells whose Liberty has an ``ff``, ``ff_bank`` or ``latch`` group or is an
+integrated clock gate (a gate holds a latch), and the strongest buffers and
+inverters are the two of each with the lowest drive resistance at SS: the
+slope of delay against load between the two largest loads of each rise and
+fall delay table, averaged over input slews and both edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Kind
+     - Drive resistance at SS
+   * - ``BUFx24_ASAP7_75t_SL``
+     - buffer
+     - 203 ohm
+   * - ``BUFx16f_ASAP7_75t_SL``
+     - buffer
+     - 264 ohm
+   * - ``CKINVDCx20_ASAP7_75t_SL``
+     - inverter
+     - 229 ohm
+   * - ``CKINVDCx16_ASAP7_75t_SL``
+     - inverter
+     - 262 ohm
+
+The figures are those that the script writes to ``banned_cells.txt``. The
+capacitance goes up by 10% on M2 to M5 in both the estimation values
+(``set_layer_rc`` for M2 to M5 and the ``set_wire_rc`` values, in
+``setRC.tcl``) and the extraction rules that sign-off reads
+(``rcx_patterns.rules``). The kit's DRC and LVS decks are used as they are.
+
 Status
 ------
 

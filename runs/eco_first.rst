@@ -1,0 +1,101 @@
+Kit-update ECO: first run of the stage
+======================================
+
+The ECO stage (``make eco``, eco/eco.mk) was run on a copy of the closure
+build's routed database (commit c297f33, ``build/flow/6_final.odb`` of that
+build, kept as ``build/old/6_final.odb``), with the updated kit from
+``make kit-update``:
+
+    make eco ECO_START=build/old/6_final.odb ECO_CORES=4 ECO_ROUTE_CORES=4
+
+That database is the one whose partial sign-off runs/signoff_closure.rst
+records; it predates the synthesis fix of the rtl check and the clock-tree
+changes of the next build. The run shows what the update costs the frozen
+design and what the repair rounds do with it. Its routing session was
+stopped in pin access: the detailed router of this block takes about 29 GB,
+and a second one beside the next build's own routing would not fit in the
+machine's 47 GB. So no routed or signed-off ECO database comes from this run.
+
+Stage
+-----
+
+The frozen database is timed with the updated kit at each corner, one corner
+a session (eco/timing.tcl). Then repair rounds run one corner a session
+(flow/route_fix.tcl with ``KIT_UPDATE_DIR`` set): the banned cells are
+swapped for their LVT twins of the same footprint, the block is extracted
+with the scaled rules, setup (with slew and capacitance) or hold is repaired
+with allowed cells only, only new and resized cells are legalized (every
+other cell locked), and the wires of every net whose pins changed are taken
+off. One routing session (flow/route_fix_route.tcl) then puts the fill back,
+global-routes and lets the detailed router wire those nets. The frozen flow's
+fix stage (``make fix``) runs the same two scripts with the installed kit.
+
+The rounds route nothing because a detailed route of this block walks the
+whole die whatever the size of the change: in an earlier form of the stage,
+which routed after each round, the first round's five resized cells started a
+detailed route whose first iteration had covered 10% of the die after 7 min
+42 s at 4 threads, as the full routing does.
+
+Figures
+-------
+
+From the logs in ``build/eco``. Before: the frozen database with the updated
+kit, extracted with the scaled rules. Rounds: extracted wires, placement
+estimates on the nets that the round changed, and the span of every net that
+an earlier round left without wires times the scaled signal capacitance::
+
+    eco before slow: setup WNS -17.9 ps, TNS -113.2 ps, 10 endpoints; hold WNS 6.6 ps ...; 18 slew and 0 capacitance violations
+    eco before typical: setup WNS 157.5 ps ...; hold WNS -6.6 ps, TNS -76.1 ps, 30 endpoints; 16 slew ...
+    eco before fast: setup WNS 252.7 ps ...; hold WNS -12.4 ps, TNS -913.2 ps, 229 endpoints; 23 slew ...
+    eco before slow: 1 instances of banned cells {place6162 BUFx24_ASAP7_75t_SL}
+    eco 1_setup_slow after slow: setup WNS 11.0 ps, TNS 0.0 ps, 0 endpoints; hold WNS 6.6 ps ...; 0 slew and 0 capacitance violations
+    eco 1_setup_slow: 1 swapped, 5 cells new or resized, 7 nets lost their wires, 234 s
+    eco 2_hold_fast after fast: setup WNS 250.9 ps ...; hold WNS 5.1 ps, TNS 0.0 ps, 0 endpoints ...
+    eco 2_hold_fast: 0 swapped, 387 cells new or resized, 376 nets lost their wires, 166 s
+    eco 3_hold_typical before typical: ... hold WNS 9.2 ps, TNS 0.0 ps, 0 endpoints ...
+    eco 4_hold_slow before slow: setup WNS -3.1 ps, TNS -9.2 ps, 4 endpoints; hold WNS 17.3 ps ...
+    eco 5_setup_slow after slow: setup WNS 10.2 ps, TNS 0.0 ps, 0 endpoints; hold WNS 17.3 ps ...
+    eco 5_setup_slow: 0 swapped, 6 cells new or resized, 17 nets lost their wires, 181 s
+    eco route: 794 nets without wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS before (ps)
+     - Hold WNS before (ps)
+     - Setup WNS after the rounds (ps)
+     - Hold WNS after the rounds (ps)
+   * - SS
+     - -17.9 (10 endpoints, fill-unit clock-gate enables)
+     - +6.6
+     - +10.2
+     - +17.3
+   * - TT
+     - +157.5
+     - -6.6 (30 endpoints)
+     - +157.5
+     - +9.2
+   * - FF
+     - +252.7
+     - -12.4 (229 endpoints)
+     - +250.9
+     - +5.1
+
+The update cost the frozen design 19.2 ps of setup at SS (from +1.3 ps in
+its sign-off to -17.9 ps), within the 17.6 to 35 ps estimated in
+runs/kit_update_cost.rst. The one banned instance was a BUFx24 SLVT that the
+routing stage's repair had put in; it became BUFx24 LVT. The setup round
+closed SS with five resized cells; the fast-corner hold round added 387 hold
+buffers, which then cost 3.1 ps of setup at SS on four endpoints, and the
+last setup round took that back with six more changes. The figures after the
+rounds are the repair's own view, not those of a routed and extracted
+database.
+
+Open
+----
+
+- The routing session, the GDS and the timing after routing at every corner.
+- ``signoff run signoff/amiens_rmu_eco.toml`` on the ECO database.
+- The stage on the next build's frozen database, which is the one to hand
+  off.
