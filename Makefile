@@ -268,12 +268,12 @@ OWN_ECO_CHECKS := check-eco check-eco-case
 
 signoff: $(FLOW_DIR)/6_final.gds
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_DIR) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	if $(MAKE) --no-print-directory eco; then \
-	  signoff run $(ECO_CONFIG) || status=1; \
+	  signoff run $(ECO_CONFIG) -D frozen=$(FLOW_DIR) -D eco=$(ECO_DIR) || status=1; \
 	else \
 	  echo "the kit-update ECO stage failed"; status=1; \
 	fi; \

@@ -423,3 +423,50 @@ and the reset edges in the interface document.
        four ``axil_clk`` edges after a core reset are ignored.
      - four-state simulation (fails before the fix, passes after), and
        ``+test=reset_core`` and ``+test=reset_axil``
+
+Found in layout closure
+-----------------------
+
+Three faults that the plan allowed were found while the frozen design was
+closed. None changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Yosys's ``opt_mem_widen`` joined 13 two-entry arrays into one wider
+       word, and the rtl check then found ``l2_rd_ready``, ``l2_wr_ready``,
+       4,747 registers and 122 SRAM inputs of bank 1 different from the RTL.
+     - serious
+     - Synthesis maps unpacked arrays to registers before its coarse passes
+       (``proc; memory_collect; memory_map``) and keeps flip-flop names.
+     - sign-off rtl check on the synthesized and stitched databases
+       (runs/closure_rtl.rst); on a routed one in the next full run
+   * - DR-23
+     - The clock-tree stage landed each gated branch's feed on the register
+       tree's mean at the slow corner only. A feed that drives a long wire
+       does not speed up from the slow to the fast corner as the buffered
+       tree does, so at the fast corner the hot-page queue was clocked about
+       55 ps late and missed hold on its scan inputs.
+     - serious
+     - Feeds are landed on the mean of both corners' errors, legalized in
+       every pass, and repeated every 60 um with BUFx8 cells
+       (flow/cts.tcl); the remaining hold misses go to the repair rounds on
+       the routed database.
+     - the tree stage's landing report at both corners (runs/closure_hold.rst)
+       and the sign-off slack check
+   * - DR-24
+     - The ``clk`` pin was drawn 0.216 um along the east edge and 0.048 um
+       deep, a shape onto which the router found no legal via: three
+       markers stayed through 36 iterations of detailed routing.
+     - minor
+     - The pin is drawn like every other M4 pin, 0.024 um wide (the layer's
+       own width, in its width table) and 0.084 um deep.
+     - the router's marker count and the sign-off routing and drc checks
+       (runs/closure_route.rst)

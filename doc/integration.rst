@@ -307,12 +307,12 @@ check on each routed database.
      - ECO
    * - VDD
      - 18.9 mV (3%)
-     -
-     -
+     - 11.6 mV (1.66%), second closure build (runs/signoff_closure2.rst)
+     - not yet routed
    * - VSS
      - 18.9 mV (3%)
-     -
-     -
+     - 10.6 mV (1.52%), second closure build
+     - not yet routed
 
 Hand-off views
 --------------
@@ -322,6 +322,11 @@ Hand-off views
 ``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
 for one of them. Each is read from a finished database and never starts a
 flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
+``make handoff-frozen FLOW_DIR=build/old HANDOFF_DIR=build/h_handoff_old``
+wrote every view below from the first closure build's routed database
+(database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
+and FF, and the SDC of both modes). The ECO's views wait for a routed ECO
+database.
 
 .. list-table::
    :header-rows: 1
@@ -388,10 +393,22 @@ Kit-update ECO
 --------------
 
 The kit update bans every SLVT flop and latch and the two strongest SLVT
-buffers and inverters, and raises the capacitance of M2 to M5 by 10%. The ECO
-is applied to the frozen routed database and keeps every macro and port in
-place, so the pins, the LEF outline and the supply straps are the same in
-both hand-off folders.
+buffers and inverters (doc/plan.rst, Kit update), and raises the capacitance
+of M2 to M5 by 10%. The ECO (``make eco``) is applied to a copy of the frozen
+routed database and keeps every macro, port and pin in place, so the pins,
+the LEF outline and the supply straps are the same in both hand-off folders.
+It swaps each banned instance for its LVT twin of the same footprint, repairs
+setup, hold, slew and capacitance with allowed cells only, one corner a
+round, legalizes only the new and resized cells, and routes the nets that
+changed in one session.
+
+What the ECO changed has so far been measured only by its repair rounds on
+the first closure build's routed database, before their routing session
+(runs/eco_first.rst): one banned BUFx24 SLVT swapped to LVT, 11 cells resized
+or added for setup and 387 hold buffers, with setup at SS going from -17.9 ps
+(the update's cost on the frozen database) to +10.2 ps and hold at FF from
+-12.4 ps to +5.1 ps in the repair's own view. No routed ECO database, and so
+no ECO hand-off view, exists yet; the table below is filled when one does.
 
 .. list-table::
    :header-rows: 1
@@ -401,14 +418,14 @@ both hand-off folders.
      - Frozen block
      - ECO
    * - banned cells placed
-     -
-     -
+     - see runs/signoff_closure2.rst
+     - not yet routed
    * - standard cells
-     -
-     -
+     - 72,390 after the tree and its repair
+     - not yet routed
    * - worst setup slack at SS (ps)
-     -
-     -
+     - see runs/signoff_closure2.rst
+     - not yet routed
    * - worst hold slack at FF (ps)
-     -
-     -
+     - see runs/signoff_closure2.rst
+     - not yet routed

@@ -100,3 +100,68 @@ landing error between gated branches, and it is a corner effect of our own
 feeds. The fix is to measure each feed's landing at both corners and to
 repeat its long wire with buffers, so that the feed scales like the register
 tree. It needs a new clock-tree stage and was not done in this build.
+
+Feeds landed at both corners (second closure build)
+---------------------------------------------------
+
+The clock-tree stage of commit ceeb176 (flow/cts.tcl) lands each feed on the
+mean of two errors: its landing against the register tree's mean at the slow
+corner, and the same at the fast corner scaled to slow-corner delay by the
+register tree's own ratio (427/222 ps). Each pass is legalized before the
+next one measures, and a feed's wire from its tap gets a BUFx8 repeater every
+60 um, placed clear of the SRAMs. The trace of the hot-page queue's feed in
+the first closure build shows why its wire did not scale: it ran 182 um from
+a tap at x 176 um to the queue's gates at x 339 um, driven by one BUFx4::
+
+    net clock_feed_6_net1 fanout 17 <- clock_feed_6_1 (BUFx4_ASAP7_75t_L) at 338.742 24.57
+    net clock_feed_6_net0 fanout 2 <- clock_feed_6_0 (BUFx4_ASAP7_75t_L) at 176.634 44.28
+
+Three attempts, on the tree stage's own landing report (``feed pass`` and
+``feeds after legalization`` lines of 4_1_tree.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Landing errors at the fast corner (ps)
+     - Landing errors at the slow corner (ps)
+     - Outcome
+   * - first closure build: landed at the slow corner only, no repeaters
+     - up to about +55 on the hot-page queue
+     - -13 to +13
+     - 6,919 hold buffers at FF
+   * - repeater every 20 um (BUFx4), both corners
+     - 16 feeds within -10 to +4, 11 feeds +19 to +94
+     - up to +208
+     - stopped: each stage took about 18 ps at SS, and no tap was early
+       enough for the hot-page queue (hold -301 ps at FF)
+   * - repeater every 60 um (BUFx8), both corners, legalized only at the end
+     - -8 to +36 after legalization (within -7 to +9 before it)
+     - -10 to +43
+     - stopped: legalization moved landings by up to 30 ps after their
+       last measurement
+   * - repeater every 60 um, legalized in every pass (this build)
+     - -6 to +10, and one feed at +26
+     - -21 to +25, and one feed at +40
+     - kept
+
+Hold at the fast corner on the tree stage's database before any repair
+(one corner loaded, placement parasitics, clock wires on M5)::
+
+    first closure build:  worst slack min -62.9   tns min -31460.8   hold violators: 2168   hot queue hold violators: 274
+    this build:           worst slack min -37.3   tns min -27961.4   hold violators: 2581   hot queue hold violators: 275
+
+    repair hold at fast (4_3_hold_fast.log):
+    [INFO RSZ-0046] Found 5081 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6682 hold buffers.
+
+So the worst miss fell by 25 ps and the hold buffers only from 6,919 to
+6,682. The hot-page queue's misses did not go away: 265 of its 275 are scan
+inputs fed from another entry's flop (Q to SI), which are met by a few ps of
+skew between two gated branches of a group, and 4 are scan ports. The worst
+of them, at -37.3 ps, is ``scan_in[0]`` into entry 18, whose clock comes
+through four feed stages (46, 29, 33 and 51 ps at the fast corner) and lands
+at 264.6 ps, against 223.0 ps at the register that the port's budget
+follows. The remaining misses are repaired at the fast corner by the
+tree stage's hold session and then on the routed database with extracted
+wires (``make fix``).

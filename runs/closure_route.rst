@@ -72,3 +72,35 @@ of 236 bins. Most of the first iterations' markers are M2 end-of-line
 keep-outs and shorts next to cell pins, in rows that the hold buffers filled.
 The remedies follow from that: fewer hold buffers, by feeds that land right
 at the fast corner (runs/closure_hold.rst), and room in those bins.
+
+Second closure build
+--------------------
+
+Commit ceeb176 drew the ``clk`` pin like every other M4 pin (0.024 um wide,
+0.084 um deep) and changed the clock-tree feeds (runs/closure_hold.rst); the
+routing stage is unchanged. ``make route`` at 12 threads, from
+build/flow/5_route.log. Global route after repair, 0 overflow::
+
+    M2              409244        187990           45.94%             0 /  0 /  0
+    M3              649918        263440           40.53%             0 /  0 /  0
+    M4              656093        203312           30.99%             0 /  0 /  0
+    Total          3711132        863341           23.26%             0 /  0 /  0
+
+Detailed route, 2 h 50 min in all, ending with no marker::
+
+    iteration  0    35 min 21 s   20,528 markers
+    iteration  1    53 min 58 s    2,252
+    iteration  2    38 min 45 s    1,319
+    iteration  3    26 min 36 s       23
+    iteration  4    14 min  4 s        3
+    iteration  5     0 min  0 s        3
+    iteration  6     1 min 59 s        0
+    [INFO DRT-0267] cpu time = 22:03:11, elapsed time = 02:50:50, memory = 25722.63 (MB), peak = 29876.98 (MB)
+
+The pin's markers are gone, and with them the 36 iterations that the first
+build spent on them. The first three iterations still take 2 h 8 min: their
+markers are again almost all M2 and M3 end-of-line keep-outs, shorts and
+spacing beside cell pins (5,583 eolKeepOut and 1,570 shorts on M2 after
+iteration 0), in the rows that the hold buffers fill (6,682 of them, runs/
+closure_hold.rst). The router's peak of 29.9 GB also means that two detailed
+routes of this block cannot run side by side on this 47 GB machine.

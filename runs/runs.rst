@@ -180,3 +180,53 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 3 (router), all at the clk pin
      - 17,526
      - closure_route.rst
+   * - second closure build, tree (feeds at both corners) and repair one corner a session
+     - a5ee641 (stages of ceeb176)
+     - clock tree, repair
+     - +42.3
+     - 0
+     - +5.9 (FF, placement parasitics)
+     - not run
+     - not run
+     - 17,488
+     - closure_hold.rst
+   * - second closure build, global route and repair at SS
+     - a5ee641
+     - global route
+     - +12.6
+     - 0
+     - +12.7 (SS)
+     - 0
+     - 20,528 after the first detailed-routing iteration
+     - 17,488
+     - closure_route.rst
+   * - second closure build, detailed route (2 h 51 min at 12 threads)
+     - a5ee641
+     - routed
+     - +15.7 (extracted, SS)
+     - 0
+     - -4.6 (extracted, FF, 47 endpoints)
+     - 0
+     - 0 (router)
+     - 17,488
+     - closure_route.rst
+   * - second closure build, repair rounds on the routed database
+     - a5ee641
+     - rounds only (routing session stopped)
+     - +16.0
+     - 0
+     - +5.0 (FF, 146 hold buffers)
+     - not run
+     - not run
+     -
+     - signoff_closure2.rst
+   * - kit-update ECO on the first closure build's routed database
+     - a5ee641
+     - rounds only (routing session stopped)
+     - +10.2 (SS, updated kit)
+     - 0
+     - +5.1 (FF, 387 hold buffers)
+     - not run
+     - not run
+     -
+     - eco_first.rst

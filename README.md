@@ -13,33 +13,39 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 ## Targets and results
 
 The RTL is frozen at af3a636. The bench figures are from `make test` on that
-RTL. The layout figures are from this machine's closure build of commit
-c297f33 in `build/flow`, routed to the GDS but without the repair stage on
-the routed database (`make final FIX_STEPS=`, because detailed routing took
-3 hours and left no time for the repair rounds), and from a partial sign-off
-run on it (`signoff run --only` all but rtl, lvs, drc, bench, coverage,
-mutants and gatesim; runs/signoff_closure.rst). Everything through an SRAM
-rests on the typical-only SRAM views, so those figures, power and IR drop are
-estimates. The block is one flat level, so its timing is already flat.
+RTL. The layout figures are from this machine's second closure build in
+`build/flow`, every stage run by make from the files of commit a5ee641
+(synthesis with the array fix, the clock tree with repeated feeds landed at
+both corners, the `clk` pin drawn as an M4 wire), routed to the GDS without
+the repair rounds on the routed database (`make final FIX_STEPS=`), and from
+the full sign-off run on it, `signoff run signoff/amiens_rmu.toml -D
+flow=build/flow -j 12` (runs/signoff_closure2.rst). The repair rounds ran on
+a copy of the routed database (`build/flow_fix`); their routing session did
+not finish in this session, so no figure below comes from a repaired
+database. Everything through an SRAM rests on the typical-only SRAM views, so
+those figures, power and IR drop are estimates. The block is one flat level,
+so its timing is already flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on hits to different banks | 2 requests a cycle | 2.0 | bench, `+test=workload` (twelve runs pass) |
+| Throughput on hits to different banks | 2 requests a cycle | 2.0 | bench, `+test=workload` (in the sign-off run) |
 | Hit latency without contention | at most 8 cycles | 7 | bench, `+test=workload` |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | signoff coverage |
 | Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | signoff mutants |
-| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +1.3 ps at SS (fill-unit clock-gate enables), +167.3 at TT, +244.1 at FF; shift +4.76 ns; the 40 ps aim is not reached | signoff slack, runs/signoff_closure.rst |
-| Hold, every corner, func and shift | no violation | +8.0 ps at SS; -5.4 ps at TT (26 endpoints) and -11.4 ps at FF (188 endpoints), all hot-page queue scan inputs, open | signoff slack |
-| Slew, capacitance, port buffers | Liberty and SDC limits | every port buffered (pass); slew over 320 ps on 9 pins at SS (worst 322.8 ps), 7 at TT, 22 at FF (worst 335.8 ps), open | signoff electrical |
-| Standard cells | about 50,000 | 62,542 at synthesis, 72,868 after the tree and its repair (6,925 hold buffers, all for the fast corner) | `build/flow` |
-| Starting utilization | 53% | 52.98% (die 354.186 x 88.560 um, fixed), 60% at global route | floorplan stage, doc/plan.rst |
-| Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage |
-| Routing | no overflow, no marker | global route 0 overflow; detailed route 3 h 4 min at 12 threads, 3 markers left at the `clk` pin, open | runs/closure_route.rst |
-| Static IR drop | 3% per rail | 1.66% VDD, 1.67% VSS (2.29% and 2.93% before the M8 straps were doubled) | signoff ir solver lines, runs/signoff_closure.rst |
-| Equivalence of the final netlist with the RTL | pass | fails on this build's netlist; cause found (Yosys widened two-entry arrays into one word) and fixed in synthesis at ca2f732, where rtl passes 7 of 7 on a stitched database | runs/closure_rtl.rst |
-| Early sign-off on the placed database | pass | pass (lock, placement, exceptions, constrained, sdc) | `signoff run --early` |
-| Final netlist against synthesis, crossings, structure, placement, macros, grid, power | pass | pass | runs/signoff_closure.rst |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: the partial run on this build failed slack (hold) and electrical (slew); rtl fails on this build's netlist and is fixed in synthesis since | runs/signoff_closure.rst |
+| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +15.7 ps at SS, +175.4 at TT, +240.5 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure2.rst |
+| Hold, every corner, func and shift | no violation | +9.2 ps at SS, +3.0 at TT; -8.0 ps at FF on 48 endpoints (scan inputs, one SRAM data input), open; the repair rounds on the routed database reach +5.0 ps in their own view, their routing not finished | signoff slack, runs/signoff_closure2.rst |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode | signoff electrical |
+| Standard cells | about 50,000 | 62,302 at synthesis (62,290 counted by sign-off's size check), 72,390 after the tree and its repair (6,682 hold buffers at FF and 5 on the reset pins in shift) | `build/flow` |
+| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 60% after routing | floorplan stage, doc/plan.rst |
+| Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage, signoff goals |
+| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; routing check and DRC deck pass at the `clk` pin | runs/closure_route.rst, signoff routing and drc |
+| LVS | pass | pass | signoff lvs |
+| Static IR drop | 3% per rail | 1.66% VDD, 1.52% VSS | signoff ir solver lines |
+| Equivalence of the final netlist with the RTL | pass | the check had not ended when these figures were written (it passed 7 of 7 on the synthesized and stitched databases of the same synthesis, runs/closure_rtl.rst); its rows stay in signoff/pending | signoff rtl |
+| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure2.rst |
+| Kit-update ECO | signed off against every target, no banned cell | stage written and its repair rounds run on the first closure build's database (SS setup -17.9 to +10.2 ps, FF hold -12.4 to +5.1 ps, the one banned BUFx24 SLVT swapped); not routed, not signed off | runs/eco_first.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: every other check ended, and all passed but slack (hold at FF, -8.0 ps) and the stale pending rows of electrical, routing and drc, which were removed after the run; rtl and goals had not ended | runs/signoff_closure2.rst |
+| Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
 
 ## What is closed and what is open
 
@@ -48,30 +54,34 @@ table (doc/design_review.rst), the two Murphi models (`make model`), the RTL
 (frozen), the self-checking testbench with its reference model, coverage and
 mutants, the constraints for both modes, and our own stages from synthesis to
 the GDS. The project's own checks run from make: the floorplan and scan check
-on any database, the four-state simulation, and the scan shift simulation
-through all eight chains, each with a bad input that it must reject.
+on any database, the four-state simulation, the scan shift simulation through
+all eight chains and the ECO check, each with a bad input that it must
+reject.
 
-In this closure the outline became fixed numbers (doc/plan.rst), timing
-repair moved to sessions of one corner each, every port got a buffer, the
-power grid's M8 straps were doubled, a repair stage on the routed database
-was added (`make fix`), scan stitching went from 599 s to 11 s, CI runs the
-bench beside the flow, and the cause of the rtl check's failure was found and
-fixed in synthesis.
+In the closure the outline became fixed numbers (doc/plan.rst), timing repair
+moved to sessions of one corner each, every port got a buffer, the power
+grid's M8 straps were doubled, scan stitching went from 599 s to 11 s, CI
+runs the bench beside the flow, the rtl check's cause was fixed in synthesis,
+the clock-tree feeds were repeated and landed at both corners
+(runs/closure_hold.rst), the `clk` pin's router markers went away
+(runs/closure_route.rst), and repair on the routed database became rounds of
+one corner that route nothing, followed by one routing session, the same
+scripts serving the kit-update ECO (runs/eco_first.rst).
 
-Open: the block is not signed off. On the closure build, routed but without
-the repair rounds on the routed database, setup meets at every corner with
-1.3 ps to spare at SS (the 40 ps aim for the kit update is not reached), and
-hold misses by 11.4 ps at FF and 5.4 ps at TT on hot-page queue scan inputs.
-The clock-tree feeds of gated branches land about 55 ps late at the fast
-corner because their long wires do not scale like the register tree, which
-also costs 6,925 hold buffers (runs/closure_hold.rst). Slew exceeds 320 ps on
-up to 22 pins. The `clk` pin, redrawn 0.216 um along the edge, still leaves 3
-router markers, and detailed routing spent 36 of its 40 iterations on them
-(3 hours in all, runs/closure_route.rst). The repair stage on the routed
-database (`make fix`) is written but has not run. The rtl check fails on this
-build's netlist; its cause is fixed in synthesis (ca2f732) and needs a new
-build. The kit-update ECO stage is not yet written into the repository. Each
-item stands in signoff/pending.
+Open: the block is not signed off. On the second closure build every check
+of the sign-off run passes but hold at FF, which misses by 8.0 ps on 48
+endpoints in both modes, and the rtl check had not ended on this build when it landed. The repair rounds on the routed
+database (`make fix`) ran on a copy of it and took hold at FF to +5.0 ps in
+their own view with 146 hold buffers, but their routing session did not
+finish in this session, so no repaired database has been signed off. Setup
+keeps 15.7 ps at SS, short of the 40 ps aimed for the kit update. The
+hold buffers stay many (6,682, against 6,919 before the feeds were landed at
+both corners), and detailed routing still takes 2 h 51 min, most of it in the
+first three iterations in the rows that they fill (runs/closure_route.rst).
+The kit-update ECO stage is written and its repair rounds ran on the first
+closure build's routed database, but it has not been routed, signed off or
+run on this build; release 1.0 is not made. Each failing item stands in
+signoff/pending.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
@@ -99,13 +109,15 @@ folder before the first run.
 |---|---|
 | `make test` | the test command: `signoff run signoff/amiens_rmu.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, `final` writes the GDS |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed in one session; `final` writes the GDS |
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
 | `make floorplan-case`, `slvt-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
 | `make early` | `signoff run --early` on the placed database |
 | `make kit-update`, `kit-update-cost` | the updated kit built from the installed one, and its cost on a routed database |
-| `make signoff` | every stage to the GDS, then `signoff run` and every own check (outside CI, hours) |
+| `make eco` | the kit-update ECO on a copy of the frozen routed database (`build/eco`): timing with the updated kit, repair rounds one corner a session, one routing session, GDS and timing at every corner |
+| `make check-eco`, `check-eco-case` | the ECO's own check (no banned cell, SRAMs as frozen, SLVT at most 28%) on the ECO database, and on the frozen one, which it must reject |
+| `make signoff` | every stage to the GDS, `signoff run` and every own check on the frozen block, then the ECO, `signoff run` on its configuration and its own checks (outside CI, hours) |
 | `make picture` | the routed layout picture |
 | `make handoff` | the hand-off views of the frozen block and of its ECO (doc/integration.rst) |
 | `.ci/run` | what CI runs: `make test` beside the flow through placement and scan stitching, the four-state simulation, the floorplan and scan checks and the early sign-off |
@@ -118,7 +130,8 @@ folder before the first run.
 | tb/ | the testbench and the reference model |
 | model/ | the Murphi models and `make model` |
 | flow/ | synthesis settings, constraints and our own Tcl stages |
-| signoff/ | the sign-off configuration and the locked limits |
+| eco/ | the kit-update ECO stage (make rules, timing and final views); its repair rounds are flow/route_fix.tcl |
+| signoff/ | the sign-off configurations of the frozen block and of its ECO, and the locked limits |
 | scripts/, tests/cases/ | the project's own checks, the kit-update scripts, and the bad inputs of the checks |
 | doc/ | plan, interface, models, review table, integration notes |
 | runs/ | the table of runs, run records and report excerpts |
