@@ -97,22 +97,40 @@ Passed
           crossings, parasitics, corners, equiv, lvs, macros, power, gatesim,
           ir, exceptions, constrained, clocks, sdc
 
-Not ended
----------
+rtl and record
+--------------
 
-The rtl check (and goals, which waits for it) had run 37 minutes without an
-end when this record was written; its folder holds the proof step's output
-(``abc.cases`` ends in ``# DONE``) and no points.txt yet. On the same
-synthesis, rtl passed 7 of 7 on the synthesized and on the stitched database
-(runs/closure_rtl.rst). Its pending rows stay until it passes on a routed
-database.
+::
+
+    FAIL  rtl          7 of 10 items passed, 2213 s
+            fail pending/outputs: nothing fails under the pending row amiens_rmu:rtl:outputs: remove the row
+            fail pending/registers: nothing fails under the pending row amiens_rmu:rtl:registers: remove the row
+            fail pending/macros: nothing fails under the pending row amiens_rmu:rtl:macros: remove the row
+            note: compared only with scan_en = 0, test_mode = 0
+            note: not a full proof: 44 of 44961 compare points rest on 20000 random cycles (u_bank0.read_hit_frame[13], u_bank0.read_hit_frame[14], u_bank0.read_hit_frame[15] and 41 more)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.015731, recorded as -0.01934 (within 0.0222)
+            fail wire_length_um: 5.0426e+05, recorded as 5.1602e+05 (within 1.03e+04)
+
+The routed netlist now matches the RTL: the rtl check's only failures are
+its three pending rows from the widened arrays, which are removed. The
+record check compares the run's figures with runs/signoff.csv, which still
+holds those of the first full sign-off run (runs/signoff_first.rst); this run was not made with ``--record``, so
+the two figures that moved stand in signoff/pending until a run renews the
+file.
 
 Verdict
 -------
 
-The run had not printed its verdict when this record was written. Every
-check that ended passed, except slack (hold at FF in both modes, -8.0 ps on
-48 endpoints) and the stale pending rows of the old ``clk`` pin, the slew
-misses and hold at TT, which no longer fail and were removed from
-signoff/pending after the run. So the block is not signed off: hold at FF is
-open, and rtl is not yet shown on a routed database.
+::
+
+    figures: bench_requests_per_cycle=2 bench_hit_latency_cycles=7 bench_cycles=7470 synth_cells=62290 die_area_um2=31367
+      core_area_um2=29364 cell_area_um2=10663 wire_length_um=5.0426e+05 power_mw=101.89 period_ns=1.111
+      setup_slack_ns=0.015731 hold_slack_ns=-0.007974 timed_endpoints=59384 exceptions=6 ...
+    SIGNOFF FAIL amiens_rmu (not signed off): 23 passed; failed: rtl, routing, drc, slack, electrical, record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+Of the six failed checks, rtl, routing, drc and electrical failed only on
+pending rows that no longer fail, and those rows are removed. What remains
+open is hold at FF (slack) and the stale record file (record). The block is
+not signed off.

@@ -41,10 +41,10 @@ so its timing is already flat.
 | Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; routing check and DRC deck pass at the `clk` pin | runs/closure_route.rst, signoff routing and drc |
 | LVS | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | 1.66% VDD, 1.52% VSS | signoff ir solver lines |
-| Equivalence of the final netlist with the RTL | pass | the check had not ended when these figures were written (it passed 7 of 7 on the synthesized and stitched databases of the same synthesis, runs/closure_rtl.rst); its rows stay in signoff/pending | signoff rtl |
+| Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
 | Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure2.rst |
 | Kit-update ECO | signed off against every target, no banned cell | stage written and its repair rounds run on the first closure build's database (SS setup -17.9 to +10.2 ps, FF hold -12.4 to +5.1 ps, the one banned BUFx24 SLVT swapped); not routed, not signed off | runs/eco_first.rst |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not signed off: every other check ended, and all passed but slack (hold at FF, -8.0 ps) and the stale pending rows of electrical, routing and drc, which were removed after the run; rtl and goals had not ended | runs/signoff_closure2.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass; slack fails on hold at FF (-8.0 ps); record fails because runs/signoff.csv still holds the first full sign-off run's figures (the run was not made with --record); rtl, routing, drc and electrical failed only on pending rows that no longer fail, removed after the run | runs/signoff_closure2.rst |
 | Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
 
 ## What is closed and what is open
@@ -70,7 +70,7 @@ scripts serving the kit-update ECO (runs/eco_first.rst).
 
 Open: the block is not signed off. On the second closure build every check
 of the sign-off run passes but hold at FF, which misses by 8.0 ps on 48
-endpoints in both modes, and the rtl check had not ended on this build when it landed. The repair rounds on the routed
+endpoints in both modes, and the record check, whose file of figures was not renewed. The repair rounds on the routed
 database (`make fix`) ran on a copy of it and took hold at FF to +5.0 ps in
 their own view with 146 hold buffers, but their routing session did not
 finish in this session, so no repaired database has been signed off. Setup
