@@ -116,8 +116,12 @@ The routed netlist now matches the RTL: the rtl check's only failures are
 its three pending rows from the widened arrays, which are removed. The
 record check compares the run's figures with runs/signoff.csv, which still
 holds those of the first full sign-off run (runs/signoff_first.rst); this run was not made with ``--record``, so
-the two figures that moved stand in signoff/pending until a run renews the
-file.
+the two figures that moved stood in signoff/pending. A second run,
+``signoff run signoff/amiens_rmu.toml -D flow=build/flow --only slack --record
+--out build/signoff/record2``, gave the same slack (setup +15.7 ps, hold
+-8.0 ps at FF) and renewed the slack figures in runs/signoff.csv; the wire
+length comes from the routing check and stays stale in the file, with its
+pending row.
 
 Verdict
 -------
@@ -132,5 +136,6 @@ Verdict
 
 Of the six failed checks, rtl, routing, drc and electrical failed only on
 pending rows that no longer fail, and those rows are removed. What remains
-open is hold at FF (slack) and the stale record file (record). The block is
+open is hold at FF (slack) and the stale wire length in the record file
+(record). The block is
 not signed off.

@@ -44,7 +44,7 @@ so its timing is already flat.
 | Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
 | Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure2.rst |
 | Kit-update ECO | signed off against every target, no banned cell | stage written and its repair rounds run on the first closure build's database (SS setup -17.9 to +10.2 ps, FF hold -12.4 to +5.1 ps, the one banned BUFx24 SLVT swapped); not routed, not signed off | runs/eco_first.rst |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass; slack fails on hold at FF (-8.0 ps); record fails because runs/signoff.csv still holds the first full sign-off run's figures (the run was not made with --record); rtl, routing, drc and electrical failed only on pending rows that no longer fail, removed after the run | runs/signoff_closure2.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass; slack fails on hold at FF (-8.0 ps); record fails because runs/signoff.csv still held the first full sign-off run's figures (the run was not made with --record; a `--only slack --record` run then renewed the slack figures, and the wire length stays stale); rtl, routing, drc and electrical failed only on pending rows that no longer fail, removed after the run | runs/signoff_closure2.rst |
 | Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
 
 ## What is closed and what is open
@@ -70,7 +70,7 @@ scripts serving the kit-update ECO (runs/eco_first.rst).
 
 Open: the block is not signed off. On the second closure build every check
 of the sign-off run passes but hold at FF, which misses by 8.0 ps on 48
-endpoints in both modes, and the record check, whose file of figures was not renewed. The repair rounds on the routed
+endpoints in both modes, and the record check, whose wire-length figure was not renewed. The repair rounds on the routed
 database (`make fix`) ran on a copy of it and took hold at FF to +5.0 ps in
 their own view with 146 hold buffers, but their routing session did not
 finish in this session, so no repaired database has been signed off. Setup
@@ -80,8 +80,11 @@ both corners), and detailed routing still takes 2 h 51 min, most of it in the
 first three iterations in the rows that they fill (runs/closure_route.rst).
 The kit-update ECO stage is written and its repair rounds ran on the first
 closure build's routed database, but it has not been routed, signed off or
-run on this build; release 1.0 is not made. Each failing item stands in
-signoff/pending.
+run on this build; release 1.0 is not made. Of the project's own checks,
+the floorplan and scan checks on the placed and stitched databases and the
+four-state simulation of the synthesized netlist ran on this build's files
+(in CI on a clean clone of a5ee641); the final-database check and the scan
+shift simulation were not run on it. Each failing item stands in signoff/pending.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
