@@ -137,12 +137,16 @@ $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
 	for entry in $(FIX_STEPS); do \
 	  IFS=: read -r name corner step <<< "$$entry"; \
 	  $(FIX_ENV) FIX_IN=$$input FIX_OUT=$(FLOW_DIR)/$$name.odb.tmp FIX_ROUND=$$name KIT_CORNERS=$$corner FIX_STEP=$$step \
-	    $(OPENROAD) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl; \
+	    $(OPENROAD) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl || exit 1; \
 	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
 	  input=$(FLOW_DIR)/$$name.odb; \
 	done; \
-	$(FIX_ENV) FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
-	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_6_fix_route.log flow/route_fix_route.tcl; \
+	for pass in 1 2 3; do \
+	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=3 FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
+	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_6_fix_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
+	  input=$@.tmp; \
+	  test -f $(FLOW_DIR)/route_again || break; \
+	done; \
 	mv $@.tmp $@
 
 final: $(FLOW_DIR)/6_final.gds

@@ -39,12 +39,16 @@ $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done flow/route_fix.tcl flow/route_fix
 	for entry in $(ECO_ROUNDS); do \
 	  IFS=: read -r name corner step <<< "$$entry"; \
 	  KIT_CORNERS=$$corner FIX_IN=$$input FIX_OUT=$(ECO_DIR)/$$name.odb.tmp FIX_ROUND=$$name FIX_STEP=$$step \
-	    $(ECO_OPENROAD) -log $(ECO_DIR)/$$name.log flow/route_fix.tcl; \
+	    $(ECO_OPENROAD) -log $(ECO_DIR)/$$name.log flow/route_fix.tcl || exit 1; \
 	  mv $(ECO_DIR)/$$name.odb.tmp $(ECO_DIR)/$$name.odb; \
 	  input=$(ECO_DIR)/$$name.odb; \
 	done; \
-	KIT_CORNERS=slow FIX_IN=$$input FIX_OUT=$@.tmp $(ECO_ENV) NUM_CORES=$(ECO_ROUTE_CORES) \
-	  openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_route.log flow/route_fix_route.tcl; \
+	for pass in 1 2 3; do \
+	  KIT_CORNERS=slow FIX_PASS=$$pass FIX_MAX_PASSES=3 FIX_IN=$$input FIX_OUT=$@.tmp $(ECO_ENV) NUM_CORES=$(ECO_ROUTE_CORES) \
+	    openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
+	  input=$@.tmp; \
+	  test -f $(ECO_DIR)/route_again || break; \
+	done; \
 	mv $@.tmp $@
 
 # Views, GDS, and timing at every corner

@@ -105,9 +105,27 @@ proc load_parasitics {block spef} {
     estimate_parasitics -placement
     return
   }
+  # The extractor orders every wire it reads and drops the detailed router's
+  # patch rectangles on the way (124,595 on the second closure build), so
+  # a database written after it would have lost them. Each wire is copied
+  # first and put back after.
+  set saved {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append $wire
+      lappend saved $net $copy
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $spef
+  foreach {net copy} $saved {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
   read_spef $spef
   set count 0
   set cap_per_um [expr {[est::wire_signal_capacitance [sta::cmd_scene]] * 1e-6 / 1e-15}]
