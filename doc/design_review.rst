@@ -470,3 +470,29 @@ closed. None changed the RTL.
        own width, in its width table) and 0.084 um deep.
      - the router's marker count and the sign-off routing and drc checks
        (runs/closure_route.rst)
+   * - DR-25
+     - The plan repairs the routed database in rounds and routes what they
+       changed in one detailed-routing session on that database. The
+       detailed router read the routed nets back broken (1.3 million
+       markers halfway through its first iteration, 8,795 nets broken in
+       its connectivity check, then a crash), and the routing stage's
+       pin-access catalog beside the new cells crashed its write-back.
+     - major
+     - The routing session holds every wired net as a special net whose
+       wire shapes are fixed shapes, wipes the pin-access catalog, takes
+       the wires off nets that cross a new cell, and routes in passes of one
+       session each; the held nets get their own wires back and their shape
+       count is checked.
+     - the session's marker count and shape check, and the sign-off
+       routing, drc and lvs checks on the repaired database
+       (runs/closure_route.rst)
+   * - DR-26
+     - The extractor orders every wire it reads and drops the detailed
+       router's patch rectangles; the repair rounds wrote their database
+       after extracting, so all 124,595 patches of the routed database were
+       lost before the routing session.
+     - major
+     - Each wire is copied before extraction and put back after it
+       (flow/routed_kit.tcl).
+     - patch-rectangle count of each round's database against the routed
+       one, and the sign-off drc check (runs/closure_route.rst)

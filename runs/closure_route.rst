@@ -104,3 +104,87 @@ spacing beside cell pins (5,583 eolKeepOut and 1,570 shorts on M2 after
 iteration 0), in the rows that the hold buffers fill (6,682 of them, runs/
 closure_hold.rst). The router's peak of 29.9 GB also means that two detailed
 routes of this block cannot run side by side on this 47 GB machine.
+
+Repair rounds and their routing session
+---------------------------------------
+
+``make fix`` (flow/route_fix.tcl, then flow/route_fix_route.tcl) on the
+second closure build's routed database, in ``build/flow_fix``, a copy of
+``build/flow`` (files of commit 47dfb09 for the rounds and the routing
+session). The rounds, one corner a session, from their logs::
+
+    fix 5_2_fix_setup after slow: setup WNS 15.7 ps, TNS 0.0 ps, 0 endpoints; hold WNS 9.2 ps ...; 0 slew and 0 capacitance violations
+    fix 5_2_fix_setup: 0 swapped, 0 cells new or resized, 0 nets lost their wires, 147 s
+    fix 5_3_fix_hold_fast after fast: setup WNS 240.4 ps ...; hold WNS 5.0 ps, TNS 0.0 ps, 0 endpoints ...
+    fix 5_3_fix_hold_fast: 0 swapped, 146 cells new or resized, 143 nets lost their wires, 178 s
+    fix 5_4_fix_hold_typical after typical: setup WNS 172.1 ps ...; hold WNS 7.0 ps ...
+    fix 5_5_fix_hold_slow after slow: setup WNS 16.0 ps ...; hold WNS 12.2 ps ...
+
+The routing session failed in four ways before it worked, each found from
+the router's own lines:
+
+1. Global routing gave every net new guides, and the detailed router, which
+   leaves nets with wires alone in its first iterations, was to wire the
+   289 nets without wires. Its first iteration reported 840,983 markers at
+   30% of the die and 1,338,714 at 60% after 21 min; stopped.
+2. With the guides of every wired net cleared, track assignment handled
+   only the new nets (965 and 664 wires against 328,807 and 245,376), but
+   the first iteration gave the same counts (840,981 and 1,338,705), ended
+   at 1,866,402 markers, and the connectivity check then reported 8,795
+   nets broken (``checkConnectivity break``) and crashed (signal 11). The
+   router reads the routed nets back broken; the guides were not the cause.
+3. With every wired net held as a special net (its wire shapes fixed
+   shapes, its own wire set aside and put back after), the first iteration
+   took 3 min 29 s and left 139 markers, then 22, 12 and 11: M2 shorts
+   between hold-buffer nets and held wires over the new buffers, which a
+   held wire cannot leave. After 20 iterations (25 min) the router crashed
+   writing access points back (``dbITerm::setAccessPoint``): the routing
+   stage's pin-access catalog was still in the database beside 146 new
+   cells that had none.
+4. With the catalog wiped and a second pass in the same session for the
+   nets of the markers, the second pass's global route left guides that
+   missed their pins (``DRT-0218 Guide is not connected to design``).
+
+The session now wipes the pin-access catalog, takes the wires off every
+wired net whose M1, V1 or M2 shapes cross a new or resized cell (477 nets
+over the 146 hold buffers), holds the rest, and routes in passes of one
+session each (the nets of any marker lose their wires for the next). Its
+first pass ended with no marker (DRT-0199 counts 1,992, 146, 83, 0) in
+21 min 39 s, and the held nets kept all 1,305,503 of their wire shapes.
+
+That database had lost every one of the routed database's 124,595 patch
+rectangles: the extractor orders each wire it reads and drops them, and each
+round wrote its database after extracting (a count of RECT operations in
+the wires: 124,595 in 5_route.odb, 0 in the rounds' databases). The rounds
+now copy each wire before extraction and put it back after; the first
+round's database then held all 124,595. The rounds and the routing session
+were run again from the routed database with that change.
+
+The second run (files of commit 47dfb09, build/flow_fix/5_6_fix_route_1.log)
+gave the same rounds, then::
+
+    fix route: 289 nets without wires
+    fix route: 146 new or resized cells, 477 wired nets cross them
+    fix route: pass 1, 766 nets to route, 69991 wired nets held as special nets
+    [INFO DRT-0199]   Number of violations = 1992.
+    [INFO DRT-0199]   Number of violations = 146.
+    [INFO DRT-0199]   Number of violations = 83.
+    [INFO DRT-0199]   Number of violations = 0.
+    fix route: pass 1, the 69991 held nets keep their 1275016 wire shapes
+    fix route: pass 1, 0 nets without wires, 0 router markers, 1486 s
+    fix routed slow: setup WNS 13.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS 11.4 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+
+Patch rectangles in the wires: 124,595 in the routed database, 124,333 after
+the rounds (the 143 nets that lost their wires took theirs with them) and
+124,548 after the routing session. One pass sufficed, so the repair of the
+routed database cost 36 min in all (rounds 10 min, routing session 25 min),
+against 2 h 51 min for the detailed route of the whole block.
+
+The sign-off run on that database (runs/signoff_closure3.rst) found no
+marker in the kit's DRC deck and passed LVS, but its routing check reported
+50 items the router had not: 39 corner-spacing pairs on M2, 3 on M4, and 8
+end-of-line items on M4, each between a net that the session rerouted and a
+wire it held as a special net. The router does not judge these rules
+against held shapes, so the session needs a last step that checks the
+rerouted nets against their held neighbours, or a pass that reroutes the
+named nets; neither was run.

@@ -99,3 +99,27 @@ Open
 - ``signoff run signoff/amiens_rmu_eco.toml`` on the ECO database.
 - The stage on the next build's frozen database, which is the one to hand
   off.
+
+On the repaired closure database
+--------------------------------
+
+``make eco FLOW_DIR=build/flow_fix ECO_DIR=build/eco2`` (files of commit
+47dfb09) on the repaired database of the second closure build
+(runs/closure_route.rst). Its timing before repair, with the updated kit and
+the scaled extraction rules, one corner a session (build/eco2/0_before_*.log)::
+
+    eco before slow: setup WNS -17.9 ps, TNS -66.6 ps, 10 endpoints; hold WNS 11.0 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+    eco before slow: 0 instances of banned cells
+    eco before typical: setup WNS 166.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 3.1 ps, TNS 0.0 ps, 0 endpoints; ...
+    eco before fast: setup WNS 238.6 ps, TNS 0.0 ps, 0 endpoints; hold WNS -3.0 ps, TNS -6.8 ps, 3 endpoints; ...
+    eco before long wires, way macros, address and data in: worst setup slack 28.3 ps, u_bank1.u_replay.held[6]$_SDFF_PP0_/QN to u_bank1.g_way[3].u_sram.u_macro/addr_in[6]
+
+The update costs this database 31.7 ps of setup at SS (from +13.8 ps in
+OpenROAD's extraction with the installed kit to -17.9 ps), inside the 17.6
+to 35 ps of runs/kit_update_cost.rst. The database holds no banned
+instance: the frozen flow never placed an SLVT flip-flop or latch, and no
+BUFx24, BUFx16f, CKINVDCx20 or CKINVDCx16 SLVT remained after its repair.
+So the ECO's own check must be shown failing on a copy with one flop
+swapped to its banned SLVT twin (``make check-eco-case``), which was not run
+on this database. The repair rounds, routing session, GDS and sign-off of
+this ECO had not finished when the session ended.

@@ -230,3 +230,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - not run
      -
      - eco_first.rst
+   * - second closure build, repair rounds and routing session (``make fix`` commands in build/flow_fix)
+     - 47dfb09
+     - routed, final
+     - +13.8 (OpenROAD extraction, SS)
+     - 0
+     - +5.0 in the fast round's own view; -2.2 at FF in sign-off (3 endpoints)
+     - 0
+     - 0 (router, 25 min session)
+     - 17,499
+     - closure_route.rst, signoff_closure3.rst
+   * - kit-update ECO on the repaired closure database, timing before repair
+     - 47dfb09
+     - timing only (rounds and routing not finished)
+     - -17.9 (SS, updated kit, 10 endpoints)
+     - -66.6
+     - -3.0 (FF, 3 endpoints)
+     - not run
+     - not run
+     -
+     - eco_first.rst

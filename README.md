@@ -13,18 +13,18 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 ## Targets and results
 
 The RTL is frozen at af3a636. The bench figures are from `make test` on that
-RTL. The layout figures are from this machine's second closure build in
-`build/flow`, every stage run by make from the files of commit a5ee641
+RTL. The layout figures are from this machine's second closure build,
+every stage run by make from the files of commit a5ee641 in `build/flow`
 (synthesis with the array fix, the clock tree with repeated feeds landed at
-both corners, the `clk` pin drawn as an M4 wire), routed to the GDS without
-the repair rounds on the routed database (`make final FIX_STEPS=`), and from
-the full sign-off run on it, `signoff run signoff/amiens_rmu.toml -D
-flow=build/flow -j 12` (runs/signoff_closure2.rst). The repair rounds ran on
-a copy of the routed database (`build/flow_fix`); their routing session did
-not finish in this session, so no figure below comes from a repaired
-database. Everything through an SRAM rests on the typical-only SRAM views, so
-those figures, power and IR drop are estimates. The block is one flat level,
-so its timing is already flat.
+both corners, the `clk` pin drawn as an M4 wire), then repaired on the
+routed database in a copy of it, `build/flow_fix`, with the repair rounds,
+routing session and final stage of commit 47dfb09 (the commands of `make
+fix` and `make final`, runs/closure_route.rst), and from the full sign-off
+run on that repaired database, `signoff run signoff/amiens_rmu.toml -D
+flow=build/flow_fix -j 12 --record` (runs/signoff_closure3.rst). Everything
+through an SRAM rests on the typical-only SRAM views, so those figures,
+power and IR drop are estimates. The block is one flat level, so its timing
+is already flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,19 +32,19 @@ so its timing is already flat.
 | Hit latency without contention | at most 8 cycles | 7 | bench, `+test=workload` |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | signoff coverage |
 | Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | signoff mutants |
-| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +15.7 ps at SS, +175.4 at TT, +240.5 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure2.rst |
-| Hold, every corner, func and shift | no violation | +9.2 ps at SS, +3.0 at TT; -8.0 ps at FF on 48 endpoints (scan inputs, one SRAM data input), open; the repair rounds on the routed database reach +5.0 ps in their own view, their routing not finished | signoff slack, runs/signoff_closure2.rst |
+| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +13.8 ps at SS (the `rst_n` input through its hold buffers), +174.8 at TT, +242.6 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure3.rst |
+| Hold, every corner, func and shift | no violation | +11.4 ps at SS, +3.9 at TT; -2.2 ps at FF on 3 endpoints (TNS -5.0 ps, scan inputs between neighbouring fill-unit entries), open | signoff slack, runs/signoff_closure3.rst |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode | signoff electrical |
-| Standard cells | about 50,000 | 62,302 at synthesis (62,290 counted by sign-off's size check), 72,390 after the tree and its repair (6,682 hold buffers at FF and 5 on the reset pins in shift) | `build/flow` |
+| Standard cells | about 50,000 | 62,302 at synthesis, 72,536 after the tree, its repair and the repair rounds (6,828 hold buffers at FF, 146 of them from the rounds, and 5 on the reset pins in shift) | `build/flow_fix` |
 | Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 60% after routing | floorplan stage, doc/plan.rst |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage, signoff goals |
-| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; routing check and DRC deck pass at the `clk` pin | runs/closure_route.rst, signoff routing and drc |
+| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; the repair's routing session 0 router markers in 25 min, but 50 items in the sign-off routing check (open) | runs/closure_route.rst, signoff routing and drc |
 | LVS | pass | pass | signoff lvs |
 | Static IR drop | 3% per rail | 1.66% VDD, 1.52% VSS | signoff ir solver lines |
 | Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
-| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure2.rst |
-| Kit-update ECO | signed off against every target, no banned cell | stage written and its repair rounds run on the first closure build's database (SS setup -17.9 to +10.2 ps, FF hold -12.4 to +5.1 ps, the one banned BUFx24 SLVT swapped); not routed, not signed off | runs/eco_first.rst |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 23 checks pass; slack fails on hold at FF (-8.0 ps); record fails because runs/signoff.csv still held the first full sign-off run's figures (the run was not made with --record; a `--only slack --record` run then renewed the slack figures, and the wire length stays stale); rtl, routing, drc and electrical failed only on pending rows that no longer fail, removed after the run | runs/signoff_closure2.rst |
+| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass, except the routing check: 50 corner-spacing and end-of-line items between wires that the repair's routing session rerouted and wires that it held (the kit's DRC deck passes) | runs/signoff_closure3.rst |
+| Kit-update ECO | signed off against every target, no banned cell | stage run on this repaired database: the updated kit costs 31.7 ps of setup at SS (-17.9 ps on 10 endpoints), no banned instance; its rounds, routing session and sign-off were not finished in this session | runs/eco_first.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 checks pass; slack fails on hold at FF (-2.2 ps, 3 endpoints) and routing on the 50 items above; both stand in signoff/pending | runs/signoff_closure3.rst |
 | Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
 
 ## What is closed and what is open
@@ -63,28 +63,31 @@ moved to sessions of one corner each, every port got a buffer, the power
 grid's M8 straps were doubled, scan stitching went from 599 s to 11 s, CI
 runs the bench beside the flow, the rtl check's cause was fixed in synthesis,
 the clock-tree feeds were repeated and landed at both corners
-(runs/closure_hold.rst), the `clk` pin's router markers went away
-(runs/closure_route.rst), and repair on the routed database became rounds of
-one corner that route nothing, followed by one routing session, the same
-scripts serving the kit-update ECO (runs/eco_first.rst).
+(runs/closure_hold.rst), the `clk` pin's router markers went away, and
+repair on the routed database became rounds of one corner that route
+nothing, followed by a routing session that holds every wired net as a
+special net and routes only what the rounds changed, in 25 min instead of a
+whole detailed route (runs/closure_route.rst, review rows DR-25 and DR-26).
+The same scripts serve the kit-update ECO.
 
-Open: the block is not signed off. On the second closure build every check
-of the sign-off run passes but hold at FF, which misses by 8.0 ps on 48
-endpoints in both modes, and the record check, whose wire-length figure was not renewed. The repair rounds on the routed
-database (`make fix`) ran on a copy of it and took hold at FF to +5.0 ps in
-their own view with 146 hold buffers, but their routing session did not
-finish in this session, so no repaired database has been signed off. Setup
-keeps 15.7 ps at SS, short of the 40 ps aimed for the kit update. The
-hold buffers stay many (6,682, against 6,919 before the feeds were landed at
-both corners), and detailed routing still takes 2 h 51 min, most of it in the
-first three iterations in the rows that they fill (runs/closure_route.rst).
-The kit-update ECO stage is written and its repair rounds ran on the first
-closure build's routed database, but it has not been routed, signed off or
-run on this build; release 1.0 is not made. Of the project's own checks,
-the floorplan and scan checks on the placed and stitched databases and the
-four-state simulation of the synthesized netlist ran on this build's files
-(in CI on a clean clone of a5ee641); the final-database check and the scan
-shift simulation were not run on it. Each failing item stands in signoff/pending.
+Open: the block is not signed off. On the repaired database the sign-off
+routing check finds 50 corner-spacing and end-of-line items between the wires
+that the repair's routing session rerouted and the wires it held, which the
+router did not judge against the held shapes (the kit's DRC deck passes);
+and hold at FF misses by 2.2 ps on 3 scan inputs (48 endpoints and -8.0 ps before the
+repair): the fast-corner round repairs to a 5 ps margin in OpenROAD's own
+extraction, which sign-off reads up to 7 ps lower on these paths, so the
+round needs a larger margin and the routing session another pass. Setup
+keeps 13.8 ps at SS, short of the 40 ps aimed for the kit update, which
+costs 31.7 ps there. The kit-update ECO ran its timing before repair on this
+database but its rounds, routing session and sign-off did not finish in
+this session, and release 1.0 is not made. Detailed routing of the whole
+block still takes 2 h 51 min, most of it in the rows that the 6,682 hold
+buffers of the tree stage fill. Of the project's own checks on this build,
+the final-database check passed (71 items) and the scan shift simulation of
+its final netlist passed through all eight chains (7,360 shift cycles); the
+four-state simulation and the floorplan and scan checks ran in CI on a clean
+clone of 47dfb09. Each failing item stands in signoff/pending.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
@@ -112,7 +115,7 @@ folder before the first run.
 |---|---|
 | `make test` | the test command: `signoff run signoff/amiens_rmu.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed in one session; `final` writes the GDS |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed with every other wired net held in place, in passes of one session each; `final` writes the GDS |
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
 | `make floorplan-case`, `slvt-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
