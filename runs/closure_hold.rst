@@ -165,3 +165,24 @@ at 264.6 ps, against 223.0 ps at the register that the port's budget
 follows. The remaining misses are repaired at the fast corner by the
 tree stage's hold session and then on the routed database with extracted
 wires (``make fix``).
+
+
+Hold on the routed database
+---------------------------
+
+The fast-corner repair round (flow/route_fix.tcl) repairs to a margin of
+5 ps: 146 hold buffers took OpenROAD's extraction from -4.6 ps on 47
+endpoints to +5.0 ps, and after routing sign-off read -2.2 ps on 3 scan
+inputs between neighbouring fill-unit entries (runs/signoff_closure3.rst).
+A margin of 12 ps was tried on the same routed database, rounds only
+(build/flow_fix2, not routed)::
+
+    fix 5_3_fix_hold_fast after fast: setup WNS 226.9 ps ...; hold WNS 12.0 ps, TNS 0.0 ps, 0 endpoints ...
+    fix 5_3_fix_hold_fast: 0 swapped, 2029 cells new or resized, 1987 nets lost their wires, 276 s
+    fix 5_5_fix_hold_slow before slow: setup WNS 2.6 ps, TNS 0.0 ps, 0 endpoints; hold WNS 26.3 ps ...
+
+It takes 2,029 hold buffers, not 146, and leaves 2.6 ps of setup at SS
+(16.0 with the 5 ps margin), so it was not taken further and the committed
+margin stays 5 ps. The three failing endpoints need a few ps more than the
+margin gives, not every endpoint: a targeted round on the sign-off
+endpoints, or a margin between the two, is the next attempt.

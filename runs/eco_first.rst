@@ -121,5 +121,63 @@ instance: the frozen flow never placed an SLVT flip-flop or latch, and no
 BUFx24, BUFx16f, CKINVDCx20 or CKINVDCx16 SLVT remained after its repair.
 So the ECO's own check must be shown failing on a copy with one flop
 swapped to its banned SLVT twin (``make check-eco-case``), which was not run
-on this database. The repair rounds, routing session, GDS and sign-off of
-this ECO had not finished when the session ended.
+on this database.
+
+The rounds and the routing session (build/eco2/[1-5]_*.log, 6_route_1.log)::
+
+    eco 1_setup_slow after slow: setup WNS 14.9 ps, TNS 0.0 ps, 0 endpoints; hold WNS 11.0 ps ...
+    eco 1_setup_slow: 0 swapped, 3 cells new or resized, 2 nets lost their wires, 265 s
+    eco 2_hold_fast after fast: setup WNS 238.6 ps ...; hold WNS 5.0 ps, TNS 0.0 ps, 0 endpoints ...
+    eco 2_hold_fast: 0 swapped, 54 cells new or resized, 53 nets lost their wires, 205 s
+    eco 3_hold_typical after typical: ... hold WNS 6.3 ps ...
+    eco 5_setup_slow after slow: setup WNS 15.0 ps, TNS 0.0 ps, 0 endpoints; hold WNS 11.2 ps ...
+    eco route: 112 nets without wires
+    eco route: 57 new or resized cells, 200 wired nets cross them
+    eco route: pass 1, 312 nets to route, 70502 wired nets held as special nets
+    eco route: pass 1, the 70502 held nets keep their 1306600 wire shapes
+    eco route: pass 1, 0 nets without wires, 0 router markers, 1239 s
+    eco routed slow: setup WNS 14.4 ps, TNS 0.0 ps, 0 endpoints; hold WNS 12.3 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+
+Three resized cells recover the 31.7 ps at SS, 54 hold buffers close FF in
+the round's own view, and the routing session wires 312 nets with no router
+marker in 21 min. The same 5 ps hold margin left -2.2 ps at FF in sign-off
+on the frozen block, and the routing session's blind spot against held
+wires (runs/closure_route.rst) applies here too, so this ECO is expected
+to fail sign-off on the same two counts until they are mended.
+The final stage and the timing after it, one corner a session
+(build/eco2/6_final.log, 6_after_*.log)::
+
+    eco final slow: setup WNS 14.4 ps, TNS 0.0 ps, 0 endpoints; hold WNS 12.3 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+    eco changes against the frozen database, fill left out: 57 cells added, 0 removed, 0 resized, 2 swapped to another threshold voltage, 0 moved (0 of them with their frozen master)
+    eco final: 0 instances of banned cells, 3976 of 69431 cells SLVT (5.7%)
+    eco after typical: setup WNS 166.8 ps, TNS 0.0 ps, 0 endpoints; hold WNS 7.0 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+    eco after fast: setup WNS 238.5 ps, TNS 0.0 ps, 0 endpoints; hold WNS 4.7 ps, TNS 0.0 ps, 0 endpoints; 0 slew and 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (OpenROAD, updated kit)
+     - Setup WNS before (ps)
+     - Hold WNS before (ps)
+     - Setup WNS after (ps)
+     - Hold WNS after (ps)
+   * - SS
+     - -17.9 (10 endpoints)
+     - +11.0
+     - +14.4
+     - +12.3
+   * - TT
+     - +166.9
+     - +3.1
+     - +166.8
+     - +7.0
+   * - FF
+     - +238.6
+     - -3.0 (3 endpoints)
+     - +238.5
+     - +4.7
+
+These are OpenROAD's figures with the scaled extraction rules, not
+sign-off's. ``signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow_fix
+-D eco=build/eco2`` was started on this database when this record was
+written; it has no result here.

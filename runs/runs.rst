@@ -240,13 +240,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router, 25 min session)
      - 17,499
      - closure_route.rst, signoff_closure3.rst
-   * - kit-update ECO on the repaired closure database, timing before repair
+   * - kit-update ECO on the repaired closure database, before repair
      - 47dfb09
-     - timing only (rounds and routing not finished)
+     - timing only
      - -17.9 (SS, updated kit, 10 endpoints)
      - -66.6
      - -3.0 (FF, 3 endpoints)
-     - not run
-     - not run
+     -
+     -
+     -
+     - eco_first.rst
+   * - kit-update ECO on the repaired closure database (``make eco``, build/eco2)
+     - 47dfb09
+     - routed, GDS
+     - +14.4 (SS, updated kit)
+     - 0
+     - +4.7 (FF, updated kit)
+     - 0
+     - 0 (router, 21 min session)
      -
      - eco_first.rst
