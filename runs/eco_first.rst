@@ -177,7 +177,60 @@ The final stage and the timing after it, one corner a session
      - +238.5
      - +4.7
 
-These are OpenROAD's figures with the scaled extraction rules, not
-sign-off's. ``signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow_fix
--D eco=build/eco2`` was started on this database when this record was
-written; it has no result here.
+These are OpenROAD's figures with the scaled extraction rules. The sign-off
+run on this ECO database (files of commit 352857b)::
+
+    signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow_fix -D eco=build/eco2 -j 12 --out build/signoff/eco2
+
+Worst slack in ps from its reports, with the updated kit's extraction rules,
+one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +14.4
+     - +170.8
+     - +241.1
+   * - func hold
+     - +12.3
+     - +7.0
+     - +4.7
+   * - shift setup
+     - +4,781.4
+     - +4,832.0
+     - +4,861.0
+   * - shift hold
+     - +12.3
+     - +7.0
+     - +4.7
+
+::
+
+    PASS  slack        36 of 36 items passed, 440 s
+    PASS  frozen       6 of 6 items passed, 617 s
+    PASS  drc          3 of 3 items passed, 1677 s
+    PASS  lvs          7 of 7 items passed, 775 s
+    PASS  rtl          7 of 7 items passed, 2143 s
+    FAIL  routing      4 of 8 items passed, 1807 s
+            fail rules/Corner_Spacing/M2: 48 in .../routing/violations.txt: _006055_ and _022301_ at 23.809 8.235 um, ...
+            fail rules/Corner_Spacing/M4: 5 ...
+            fail rules/Lef58EolKeepOut/M4: 12 ...
+            fail rules/Lef58SpacingEndOfLine/M4: 4 ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for amiens_rmu_eco: run once with --record, and commit it
+    SIGNOFF FAIL amiens_rmu_eco (not signed off): 28 passed; failed: routing, record; not applicable: antenna, rebuilt, levels, faults
+
+IR drop from its solver: VDD 1.66%, VSS 1.52%. Every timing item passes at
+every corner and mode: the ECO's fast-corner round put hold buffers on the
+three scan inputs that miss by 2.2 ps in the frozen block's sign-off, and
+sign-off reads +4.7 ps there. The ECO holds its macros, pins, pin order and
+outline as frozen (frozen check). It fails on the routing check, whose 69
+items are the frozen block's 50 (the routing session's blind spot against
+held wires, runs/closure_route.rst) and 19 more from the ECO's own routing
+session, and on the record check, because the run was not made with
+``--record``. Not signed off.

@@ -252,11 +252,11 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - eco_first.rst
    * - kit-update ECO on the repaired closure database (``make eco``, build/eco2)
      - 47dfb09
-     - routed, GDS
-     - +14.4 (SS, updated kit)
+     - routed, GDS, sign-off (FAIL on routing and record)
+     - +14.4 (SS, sign-off, updated kit)
      - 0
-     - +4.7 (FF, updated kit)
+     - +4.7 (FF, sign-off, updated kit)
      - 0
-     - 0 (router, 21 min session)
+     - 0 (router, 21 min session); 69 routing-check items; deck 0
      -
      - eco_first.rst

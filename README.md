@@ -43,7 +43,7 @@ is already flat.
 | Static IR drop | 3% per rail | 1.66% VDD, 1.52% VSS | signoff ir solver lines |
 | Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
 | Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass, except the routing check: 50 corner-spacing and end-of-line items between wires that the repair's routing session rerouted and wires that it held (the kit's DRC deck passes) | runs/signoff_closure3.rst |
-| Kit-update ECO | signed off against every target, no banned cell | stage run on this repaired database: the updated kit costs 31.7 ps of setup at SS (-17.9 ps on 10 endpoints), no banned instance; 3 resized cells and 57 hold buffers, 312 nets rerouted with 0 router markers, GDS written; OpenROAD with the updated kit: setup +14.4 ps at SS, hold +4.7 ps at FF, SLVT 5.7%; not signed off | runs/eco_first.rst |
+| Kit-update ECO | signed off against every target, no banned cell | stage run on this repaired database: the updated kit costs 31.7 ps of setup at SS (-17.9 ps on 10 endpoints), no banned instance; 3 resized cells and 57 hold buffers, 312 nets rerouted with 0 router markers, SLVT 5.7%. Sign-off run on it: every timing item passes (setup +14.4 ps at SS, hold +4.7 ps at FF), frozen, drc, lvs and rtl pass; SIGNOFF FAIL on the routing check (69 items: the frozen block's 50 and 19 from the ECO's routing session) and on the record check (run without --record); not signed off | runs/eco_first.rst |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 checks pass; slack fails on hold at FF (-2.2 ps, 3 endpoints) and routing on the 50 items above; both stand in signoff/pending | runs/signoff_closure3.rst |
 | Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
 
@@ -80,10 +80,11 @@ extraction, which sign-off reads up to 7 ps lower on these paths, so the
 round needs a larger margin and the routing session another pass. Setup
 keeps 13.8 ps at SS, short of the 40 ps aimed for the kit update, which
 costs 31.7 ps there. The kit-update ECO ran through its rounds, routing
-session and GDS on this database (setup +14.4 ps at SS and hold +4.7 ps at
-FF in OpenROAD's view with the updated kit), but it has not been signed off,
-its own check and bad case were not run on it, no hand-off views were
-written from it, and release 1.0 is not made. Detailed routing of the whole
+session and GDS on this database, and its sign-off run passes every timing
+item (setup +14.4 ps at SS, hold +4.7 ps at FF) but fails the routing check
+on the same blind spot (69 items) and the record check; its own check and
+bad case were not run on it, no hand-off views were written from it, and
+release 1.0 is not made. Detailed routing of the whole
 block still takes 2 h 51 min, most of it in the rows that the 6,682 hold
 buffers of the tree stage fill. Of the project's own checks on this build,
 the final-database check passed (71 items) and the scan shift simulation of
