@@ -188,3 +188,18 @@ wire it held as a special net. The router does not judge these rules
 against held shapes, so the session needs a last step that checks the
 rerouted nets against their held neighbours, or a pass that reroutes the
 named nets; neither was run.
+
+A fifth form was tried after both sign-off runs, on the same rounds'
+database: the session without holding, with the pin-access catalog wiped
+and the wires over new cells taken off, at 6 threads beside nothing else
+(a copy of flow/route_fix_route.tcl with the holding left out, not
+committed). Its first iteration reported 1,236 markers at 30% of the die
+and still 1,236 at 50% after 29 min 40 s, against 840,981 at 30% in forms 1
+and 2. So the routed nets are read back whole once the stale catalog is
+gone: the markers and broken nets of forms 1 and 2 came from the catalog,
+not from the wires. This form lets the router judge every rule against the
+old wires and move them, which the held form cannot, but it walks the whole
+die in its first three iterations (35, 54 and 39 min at 12 threads in the
+routing stage). It was stopped in its first iteration when the session
+ended; routing the repair this way, or holding only the wires far from the
+rerouted nets, is the next attempt at the routing-check items.
