@@ -472,17 +472,19 @@ closed. None changed the RTL.
        (runs/closure_route.rst)
    * - DR-25
      - The plan repairs the routed database in rounds and routes what they
-       changed in one detailed-routing session on that database. The
-       detailed router read the routed nets back broken (1.3 million
-       markers halfway through its first iteration, 8,795 nets broken in
-       its connectivity check, then a crash), and the routing stage's
-       pin-access catalog beside the new cells crashed its write-back.
+       changed in one detailed-routing session on that database. With the
+       routing stage's pin-access catalog left in the database beside the
+       new cells, the detailed router reported 1.3 million markers halfway
+       through its first iteration and 8,795 nets broken, then crashed; a
+       later trial with the catalog wiped read the routed nets back whole.
      - major
-     - The routing session holds every wired net as a special net whose
-       wire shapes are fixed shapes, wipes the pin-access catalog, takes
-       the wires off nets that cross a new cell, and routes in passes of one
+     - The routing session wipes the pin-access catalog, holds every wired
+       net as a special net whose wire shapes are fixed shapes, takes the
+       wires off nets that cross a new cell, and routes in passes of one
        session each; the held nets get their own wires back and their shape
-       count is checked.
+       count is checked. The router does not judge corner spacing and
+       end-of-line rules against held shapes (50 routing-check items), so
+       routing without holding, now that the catalog is wiped, is open.
      - the session's marker count and shape check, and the sign-off
        routing, drc and lvs checks on the repaired database
        (runs/closure_route.rst)
