@@ -132,7 +132,8 @@ the router's own lines:
    the first iteration gave the same counts (840,981 and 1,338,705), ended
    at 1,866,402 markers, and the connectivity check then reported 8,795
    nets broken (``checkConnectivity break``) and crashed (signal 11). The
-   router reads the routed nets back broken; the guides were not the cause.
+   guides were not the cause; the fifth form below found it in the stale
+   pin-access catalog.
 3. With every wired net held as a special net (its wire shapes fixed
    shapes, its own wire set aside and put back after), the first iteration
    took 3 min 29 s and left 139 markers, then 22, 12 and 11: M2 shorts
