@@ -70,7 +70,7 @@ $(FLOW_DIR)/route.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/fix.inputs: FORCE
-	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
+	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -141,9 +141,11 @@ $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
 	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
 	  input=$(FLOW_DIR)/$$name.odb; \
 	done; \
-	for pass in 1 2 3; do \
-	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=3 FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
+	for pass in 1 2 3 4 5 6 7 8; do \
+	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
 	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_6_fix_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
+	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$@.tmp \
+	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_7_fix_check_$$pass.log flow/route_fix_check.tcl || exit 1; \
 	  input=$@.tmp; \
 	  test -f $(FLOW_DIR)/route_again || break; \
 	done; \

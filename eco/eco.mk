@@ -33,7 +33,7 @@ $(ECO_DIR)/0_before.done: $(ECO_DIR)/0_frozen.odb $(KIT_UPDATE_DIR)/dont_use.txt
 	touch $@
 
 # Repair rounds and the routing session
-$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done flow/route_fix.tcl flow/route_fix_route.tcl $(ECO_SCRIPTS)
+$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl $(ECO_SCRIPTS)
 	rm -f $(ECO_DIR)/setup_critical.txt
 	input=$(ECO_DIR)/0_frozen.odb; \
 	for entry in $(ECO_ROUNDS); do \
@@ -43,9 +43,11 @@ $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done flow/route_fix.tcl flow/route_fix
 	  mv $(ECO_DIR)/$$name.odb.tmp $(ECO_DIR)/$$name.odb; \
 	  input=$(ECO_DIR)/$$name.odb; \
 	done; \
-	for pass in 1 2 3; do \
-	  KIT_CORNERS=slow FIX_PASS=$$pass FIX_MAX_PASSES=3 FIX_IN=$$input FIX_OUT=$@.tmp $(ECO_ENV) NUM_CORES=$(ECO_ROUTE_CORES) \
+	for pass in 1 2 3 4 5 6 7 8; do \
+	  KIT_CORNERS=slow FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$$input FIX_OUT=$@.tmp $(ECO_ENV) NUM_CORES=$(ECO_ROUTE_CORES) \
 	    openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
+	  FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$@.tmp $(ECO_ENV) \
+	    openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_check_$$pass.log flow/route_fix_check.tcl || exit 1; \
 	  input=$@.tmp; \
 	  test -f $(ECO_DIR)/route_again || break; \
 	done; \

@@ -5,8 +5,9 @@
 # a special net whose wire shapes are fixed shapes, the detailed router wires
 # the rest, and the held nets get their own wires back unchanged. Nets that a
 # router marker names after a pass lose their wires and are routed again in
-# the next, up to three passes. With KIT_UPDATE_DIR set (the kit-update ECO)
-# the session is timed afterwards with the updated kit.
+# the next, and so do the nets that the rule check after each pass names
+# (flow/route_fix_check.tcl), up to eight passes. With KIT_UPDATE_DIR set
+# (the kit-update ECO) the session is timed afterwards with the updated kit.
 
 # Holding and releasing wired nets around the detailed router. Each segment
 # of a net's wire (with its end extensions, as drawn) becomes a special box of
@@ -206,7 +207,12 @@ proc nets_over_new_cells {block} {
   set nets {}
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    # Clock nets stay as routed: rerouted after the hold round had timed
+    # them, a clock leaf (entry_clk[4] of the fill unit) came back with
+    # 15.7 ps more wire delay to one flop and left a 2.2 ps hold miss at FF.
+    # A clock wire that does block a new cell shows up as a marker and is
+    # routed again in the next pass.
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     set hit 0
@@ -264,6 +270,16 @@ if {[llength [unrouted_nets $block]] > 0} {
     odb::dbWire_destroy [$net getWire]
   }
   set to_route [llength [unrouted_nets $block]]
+  # The nets that this session routes, in all and in this pass, for the rule
+  # check after the pass (flow/route_fix_check.tcl)
+  set handle [open $out_dir/route_routed.txt [expr {$pass == 1 ? "w" : "a"}]]
+  set handle_now [open $out_dir/route_routed_$pass.txt w]
+  foreach net [unrouted_nets $block] {
+    puts $handle [$net getName]
+    puts $handle_now [$net getName]
+  }
+  close $handle
+  close $handle_now
 
   # Global route with the routing stage's layer adjustments, for guides
   set_global_routing_layer_adjustment M2 0.5
@@ -323,10 +339,12 @@ if {[llength [unrouted_nets $block]] > 0} {
 
   # A held wire cannot move, so a marker that the router left may sit on a
   # held wire. Every net in a marker, held or new, loses its wire and is
-  # routed again in the next pass.
+  # routed again in the next pass. The rule check that follows each pass
+  # (flow/route_fix_check.tcl) adds the pairs that the router did not judge.
   if {$markers > 0 && $pass < $max_passes} {
     set rerouted 0
-    foreach net [marker_nets $block $drc_report] {
+    set again_nets [marker_nets $block $drc_report]
+    foreach net $again_nets {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
