@@ -483,8 +483,10 @@ closed. None changed the RTL.
        wires off nets that cross a new cell, and routes in passes of one
        session each; the held nets get their own wires back and their shape
        count is checked. The router does not judge corner spacing and
-       end-of-line rules against held shapes (50 routing-check items), so
-       routing without holding, now that the catalog is wiped, is open.
+       end-of-line rules against held shapes (50 routing-check items), so a
+       check session after each pass runs the router's checker over the die
+       and sends the held net of each pair it finds back to routing, up to
+       eight passes (50 items after the first pass, none after the eighth).
      - the session's marker count and shape check, and the sign-off
        routing, drc and lvs checks on the repaired database
        (runs/closure_route.rst)
@@ -498,3 +500,12 @@ closed. None changed the RTL.
        (flow/routed_kit.tcl).
      - patch-rectangle count of each round's database against the routed
        one, and the sign-off drc check (runs/closure_route.rst)
+   * - DR-27
+     - The routing session after the repair rounds rerouted every
+       net whose wires cross a new cell, clock nets too, after the rounds
+       had timed them. A fill-unit clock leaf came back with 15.7 ps of wire
+       delay at one flop's clock pin and left a 2.2 ps hold miss at FF.
+     - major
+     - Clock nets keep their wires in the session; one that blocks a new
+       cell would come back as a marker and be routed in the next pass.
+     - sign-off slack at FF before and after (runs/closure_route.rst)

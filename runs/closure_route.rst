@@ -204,3 +204,88 @@ die in its first three iterations (35, 54 and 39 min at 12 threads in the
 routing stage). It was stopped in its first iteration when the session
 ended; routing the repair this way, or holding only the wires far from the
 rerouted nets, is the next attempt at the routing-check items.
+
+Third repair: rule check after each pass
+----------------------------------------
+
+The router's own checker (``drt::check_drc``) run on the repaired database
+of the second run found every one of the sign-off routing check's 41 net
+pairs, and 67 more pairs that it also finds in the rounds' database before
+the routing session, which sign-off had passed on the routed database. So
+the check counts only pairs of which one net was routed in the session. On
+one pair (``_000403_`` and ``net5995``, corner spacing on M2) the checker
+reports the item both with ``_000403_`` as a regular wire and held as a
+special net, so the held shapes are what the router sees, and the router's
+own judgement during routing is what misses it.
+
+The same rounds' database (``build/flow_fix3``, a copy of
+``build/flow_fix`` up to ``5_5_fix_hold_slow.odb``) was routed again with
+three changes (commit 3f5d5ff):
+
+- Clock nets are no longer taken off over new cells. The hold miss at FF
+  (-2.2 ps, ``g_entry[5].value[27]`` to ``g_entry[4].value[26]/SI``) came
+  from the capture flop's clock leaf (``clknet_1_1__leaf`` of the fill
+  unit's ``entry_clk[4]``), which the session had rerouted after the
+  fast-corner round had timed it: sign-off read 15.7 ps of wire delay at
+  that flop's clock pin. 63 clock nets were rerouted in the second run; 414
+  nets cross new cells without them.
+- After each pass a check session runs the checker over the die in strips
+  of about 30 um (31 GB of memory for a third of the die; 1.1 GB for a 1.5 x
+  2 um box) and takes the wires off nets of the pairs it finds.
+- Up to eight passes.
+
+The passes, from build/flow_fix3/5_6_fix_route_N.log and 5_7_fix_check_N.log
+(routing at 12 threads, each check 4 to 8 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 20 45
+
+   * - Pass
+     - Nets routed
+     - Router time
+     - Check items after it
+   * - 1
+     - 703 (289 without wires, 414 over new cells)
+     - 1,461 s
+     - 50
+   * - 2
+     - 74
+     - 1,190 s
+     - 15
+   * - 3
+     - 19
+     - 522 s
+     - 5
+   * - 4
+     - 6
+     - 234 s
+     - 1 (``_048688_`` and ``net4971``)
+   * - 5
+     - 2
+     - 203 s
+     - 1 (``_048766_`` and ``net4971``, the pair of pass 3)
+   * - 6
+     - 87
+     - 1,390 s
+     - 6
+   * - 7
+     - 4
+     - 209 s
+     - 1
+   * - 8
+     - 1
+     - 135 s
+     - 0
+
+The router reported no marker in any pass. Passes 1 to 4 took the wires off
+both nets of each pair; ``net4971`` then went back and forth between two
+held neighbours. The check after pass 5 took the wires off every net named
+so far (87), and pass 6 left 6 new items. From the check after pass 6 on,
+only the net that the pass held is routed again (both where it routed
+both), and pass 8 ended with none; that is the committed form, so a build
+from scratch runs it from pass 1, whereas this database took the first two
+forms in passes 1 to 6 (the check after pass 6 was run again in the
+committed form). Timing of the routing session at the slow corner after the
+last pass: setup +16.6 ps, hold +14.3 ps. The final stage's fast-corner
+hold (clk group) is +4.1 ps, where the second run's was -2.2 ps.

@@ -260,3 +260,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router, 21 min session); 69 routing-check items; deck 0
      -
      - eco_first.rst
+   * - second closure build, third repair: routing session with a rule check after each pass (``make fix`` and ``make final`` commands in build/flow_fix3)
+     - 3f5d5ff
+     - routed, final, sign-off (SIGNOFF PASS at the release bars)
+     - +16.6 (SS, sign-off)
+     - 0
+     - +3.6 (FF, sign-off)
+     - 0
+     - 0 (router, eight passes); 0 routing-check items; deck 0
+     - 17,415
+     - closure_route.rst, signoff_closure4.rst

@@ -8,11 +8,11 @@ amiens_rmu,die_area_um2,31366.7
 amiens_rmu,die_aspect_ratio,3.99939
 amiens_rmu,excepted_endpoints,8
 amiens_rmu,exceptions,6
-amiens_rmu,hold_slack_ns,-0.002211
+amiens_rmu,hold_slack_ns,0.003597
 amiens_rmu,max_delays_ns,1.111
 amiens_rmu,period_ns,1.111
 amiens_rmu,power_mw,101.893
-amiens_rmu,setup_slack_ns,0.013794
+amiens_rmu,setup_slack_ns,0.016634
 amiens_rmu,synth_cells,62290
 amiens_rmu,timed_endpoints,59384
 amiens_rmu,wire_length_um,504496

@@ -13,18 +13,17 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 ## Targets and results
 
 The RTL is frozen at af3a636. The bench figures are from `make test` on that
-RTL. The layout figures are from this machine's second closure build,
-every stage run by make from the files of commit a5ee641 in `build/flow`
-(synthesis with the array fix, the clock tree with repeated feeds landed at
-both corners, the `clk` pin drawn as an M4 wire), then repaired on the
-routed database in a copy of it, `build/flow_fix`, with the repair rounds,
-routing session and final stage of commit 47dfb09 (the commands of `make
-fix` and `make final`, runs/closure_route.rst), and from the full sign-off
-run on that repaired database, `signoff run signoff/amiens_rmu.toml -D
-flow=build/flow_fix -j 12 --record` (runs/signoff_closure3.rst). Everything
-through an SRAM rests on the typical-only SRAM views, so those figures,
-power and IR drop are estimates. The block is one flat level, so its timing
-is already flat.
+RTL. The frozen block's layout figures are from the second closure build,
+every stage run by make from the files of commit a5ee641 in `build/flow`,
+repaired on its routed database in a copy, `build/flow_fix3`: the repair
+rounds of commit 47dfb09 and the routing session, its rule check after each
+pass and the final stage of commit 3f5d5ff, run by the commands of `make fix`
+and `make final` (runs/closure_route.rst). The sign-off figures are from
+`signoff run signoff/amiens_rmu.toml -D flow=build/flow_fix3 -j 12 --release`,
+which ended SIGNOFF PASS (runs/signoff_closure4.rst). Everything through an
+SRAM rests on the typical-only SRAM views, so those figures, power and IR
+drop are estimates. The block is one flat level, so its timing is already
+flat.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,20 +31,20 @@ is already flat.
 | Hit latency without contention | at most 8 cycles | 7 | bench, `+test=workload` |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | signoff coverage |
 | Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | signoff mutants |
-| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +13.8 ps at SS (the `rst_n` input through its hold buffers), +174.8 at TT, +242.6 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure3.rst |
-| Hold, every corner, func and shift | no violation | +11.4 ps at SS, +3.9 at TT; -2.2 ps at FF on 3 endpoints (TNS -5.0 ps, scan inputs between neighbouring fill-unit entries), open | signoff slack, runs/signoff_closure3.rst |
+| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +16.6 ps at SS (`u_tracker.g_mapping[2].bank` to `update[35]`), +175.1 at TT, +242.8 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure4.rst |
+| Hold, every corner, func and shift | no violation | +14.4 ps at SS, +7.5 at TT, +3.6 at FF (the `fill_rsp_id[1]` input) | signoff slack, runs/signoff_closure4.rst |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode | signoff electrical |
-| Standard cells | about 50,000 | 62,302 at synthesis, 72,536 after the tree, its repair and the repair rounds (6,828 hold buffers at FF, 146 of them from the rounds, and 5 on the reset pins in shift) | `build/flow_fix` |
-| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 60% after routing | floorplan stage, doc/plan.rst |
+| Standard cells | about 50,000 | 62,290 at synthesis; 69,674 placed after the tree, its repair and the repair rounds (6,828 hold buffers at FF, 146 of them from the rounds, and 5 on the reset pins in shift) | signoff placement and size, `build/flow_fix3` |
+| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 59.6% after routing | floorplan stage, doc/plan.rst, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage, signoff goals |
-| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; the repair's routing session 0 router markers in 25 min, but 50 items in the sign-off routing check (open) | runs/closure_route.rst, signoff routing and drc |
+| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; the repair's routing session 0 router markers in eight passes (89 min of routing and 62 min of rule checks; 50 check items after the first pass, none after the eighth); sign-off routing check passes | runs/closure_route.rst, signoff routing and drc |
 | LVS | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | 1.66% VDD, 1.52% VSS | signoff ir solver lines |
+| Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | signoff ir, runs/signoff_closure4.rst |
 | Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
-| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass, except the routing check: 50 corner-spacing and end-of-line items between wires that the repair's routing session rerouted and wires that it held (the kit's DRC deck passes) | runs/signoff_closure3.rst |
-| Kit-update ECO | signed off against every target, no banned cell | stage run on this repaired database: the updated kit costs 31.7 ps of setup at SS (-17.9 ps on 10 endpoints), no banned instance; 3 resized cells and 57 hold buffers, 312 nets rerouted with 0 router markers, SLVT 5.7%. Sign-off run on it: every timing item passes (setup +14.4 ps at SS, hold +4.7 ps at FF), frozen, drc, lvs and rtl pass; SIGNOFF FAIL on the routing check (69 items: the frozen block's 50 and 19 from the ECO's routing session) and on the record check (run without --record); not signed off | runs/eco_first.rst |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 26 checks pass; slack fails on hold at FF (-2.2 ps, 3 endpoints) and routing on the 50 items above; both stand in signoff/pending | runs/signoff_closure3.rst |
-| Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | not made: the block is not signed off | |
+| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure4.rst |
+| Kit-update ECO | signed off against every target, no banned cell | being rerun on the signed-off frozen database (build/eco3). On the previous repair: the updated kit cost 31.7 ps of setup at SS, no banned instance, every timing item passed in sign-off (setup +14.4 ps at SS, hold +4.7 ps at FF), SIGNOFF FAIL on the routing check (69 items) and the record check | runs/eco_first.rst |
+| Sign-off of the frozen block (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars (`--release`), 29 checks pass, signoff/pending empty | runs/signoff_closure4.rst |
+| Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | the frozen block's release run passes (runs/signoff_closure4.rst); the ECO's is not yet run, so 1.0 is not made | |
 
 ## What is closed and what is open
 
@@ -66,31 +65,35 @@ the clock-tree feeds were repeated and landed at both corners
 (runs/closure_hold.rst), the `clk` pin's router markers went away, and
 repair on the routed database became rounds of one corner that route
 nothing, followed by a routing session that holds every wired net as a
-special net and routes only what the rounds changed, in 25 min instead of a
-whole detailed route (runs/closure_route.rst, review rows DR-25 and DR-26).
-The same scripts serve the kit-update ECO.
+special net and routes only what the rounds changed, in passes, with the
+router's own rule check after each pass sending the held net of every pair
+it finds back to routing, since the router does not judge corner spacing and
+end-of-line rules against held wires; clock nets keep their wires
+(runs/closure_route.rst, review rows DR-25 to DR-27). The same scripts serve
+the kit-update ECO.
 
-Open: the block is not signed off. On the repaired database the sign-off
-routing check finds 50 corner-spacing and end-of-line items between the wires
-that the repair's routing session rerouted and the wires it held, which the
-router did not judge against the held shapes (the kit's DRC deck passes);
-and hold at FF misses by 2.2 ps on 3 scan inputs (48 endpoints and -8.0 ps before the
-repair): the fast-corner round repairs to a 5 ps margin in OpenROAD's own
-extraction, which sign-off reads up to 7 ps lower on these paths, so the
-round needs a larger margin and the routing session another pass. Setup
-keeps 13.8 ps at SS, short of the 40 ps aimed for the kit update, which
-costs 31.7 ps there. The kit-update ECO ran through its rounds, routing
-session and GDS on this database, and its sign-off run passes every timing
-item (setup +14.4 ps at SS, hold +4.7 ps at FF) but fails the routing check
-on the same blind spot (69 items) and the record check; its own check and
-bad case were not run on it, no hand-off views were written from it, and
-release 1.0 is not made. Detailed routing of the whole
-block still takes 2 h 51 min, most of it in the rows that the 6,682 hold
-buffers of the tree stage fill. Of the project's own checks on this build,
-the final-database check passed (71 items) and the scan shift simulation of
-its final netlist passed through all eight chains (7,360 shift cycles); the
-four-state simulation and the floorplan and scan checks ran in CI on a clean
-clone of 47dfb09. Each failing item stands in signoff/pending.
+Closed: the frozen block is signed off. `signoff run --release` on the
+repaired database ended SIGNOFF PASS with signoff/pending empty: setup +16.6
+ps at SS, hold +3.6 ps at FF, routing check, kit deck and LVS clean, IR drop
+1.66% VDD and 1.52% VSS (runs/signoff_closure4.rst). Of the project's own
+checks on that database, the final-database check passed (71 items, SLVT
+5.7%) and the scan shift simulation of its final netlist passed through all
+eight chains (7,360 shift cycles); the four-state simulation and the
+floorplan and scan checks ran in CI on a clean clone of 47dfb09.
+
+Open: the frozen database was built by make's commands in copies of one
+build folder and by scripts of three commits (a5ee641 up to the routed
+database, 47dfb09 for the repair rounds, 3f5d5ff for the routing session),
+not by one `make signoff` from a clean checkout of one commit; and its
+routing session took two earlier forms of the rule check's release in its
+first six passes (runs/closure_route.rst). Setup keeps 16.6 ps at SS, short
+of the 40 ps aimed for the kit update, which cost 31.7 ps there on the
+previous repair. The kit-update ECO is being rerun on this database; its
+earlier run on the previous repair signed off every timing item but failed
+the routing check (69 items) and the record check (runs/eco_first.rst).
+Release 1.0 needs the ECO's sign-off too and is not made. Detailed routing of
+the whole block still takes 2 h 51 min, most of it in the rows that the
+6,682 hold buffers of the tree stage fill.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
@@ -144,3 +147,4 @@ folder before the first run.
 | scripts/, tests/cases/ | the project's own checks, the kit-update scripts, and the bad inputs of the checks |
 | doc/ | plan, interface, models, review table, integration notes |
 | runs/ | the table of runs, run records and report excerpts |
+
