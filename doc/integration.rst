@@ -307,12 +307,12 @@ check on each routed database.
      - ECO
    * - VDD
      - 18.9 mV (3%)
-     - 11.6 mV (1.66%), second closure build (runs/signoff_closure2.rst)
-     - not yet routed
+     - 11.6 mV (1.66%), repaired closure build (runs/signoff_closure4.rst)
+     - not yet measured: the ECO's routed database is not finished (runs/eco_first.rst)
    * - VSS
      - 18.9 mV (3%)
-     - 10.6 mV (1.52%), second closure build
-     - not yet routed
+     - 10.6 mV (1.52%), repaired closure build
+     - not yet measured
 
 Hand-off views
 --------------
@@ -322,11 +322,10 @@ Hand-off views
 ``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
 for one of them. Each is read from a finished database and never starts a
 flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
-``make handoff-frozen FLOW_DIR=build/old HANDOFF_DIR=build/h_handoff_old``
-wrote every view below from the first closure build's routed database
-(database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
-and FF, and the SDC of both modes). The ECO's views wait for a routed ECO
-database.
+``make handoff-frozen FLOW_DIR=build/flow_fix3 HANDOFF_DIR=build/handoff3``
+wrote every view below from the signed-off frozen database (database, GDS,
+LEF, both netlists, the pin order, Liberty and SPEF at SS, TT and FF, and the
+SDC of both modes). The ECO's views wait for a finished ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -402,13 +401,16 @@ setup, hold, slew and capacitance with allowed cells only, one corner a
 round, legalizes only the new and resized cells, and routes the nets that
 changed in one session.
 
-What the ECO changed has so far been measured only by its repair rounds on
-the first closure build's routed database, before their routing session
-(runs/eco_first.rst): one banned BUFx24 SLVT swapped to LVT, 11 cells resized
-or added for setup and 387 hold buffers, with setup at SS going from -17.9 ps
-(the update's cost on the frozen database) to +10.2 ps and hold at FF from
--12.4 ps to +5.1 ps in the repair's own view. No routed ECO database, and so
-no ECO hand-off view, exists yet; the table below is filled when one does.
+What the ECO changed has been measured on two databases, both recorded in
+runs/eco_first.rst. On the previous repair of the frozen block, a routed ECO
+database was finished and signed off on every timing item, but failed the
+routing check. On the signed-off frozen database the ECO's repair rounds
+and its routing session ran (the updated kit cost 31.8 ps of setup at SS,
+from +16.6 ps to -15.2 ps; three cells resized for setup and 32 cells new or
+resized in the fast-corner hold round took it to +15.4 ps setup at SS after routing, with no rule-check item after the
+fourth routing pass), and the run was then cut off before its final stage,
+so no finished ECO database, and so no ECO hand-off view, exists yet. The
+ECO column below is filled when one does.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +420,14 @@ no ECO hand-off view, exists yet; the table below is filled when one does.
      - Frozen block
      - ECO
    * - banned cells placed
-     - see runs/signoff_closure2.rst
-     - not yet routed
+     - 0 (the ECO stage's timing of the signed-off database)
+     - not finished
    * - standard cells
-     - 72,390 after the tree and its repair
-     - not yet routed
+     - 69,674 placed (runs/signoff_closure4.rst)
+     - not finished
    * - worst setup slack at SS (ps)
-     - see runs/signoff_closure2.rst
-     - not yet routed
+     - +16.6 in sign-off (runs/signoff_closure4.rst)
+     - not finished
    * - worst hold slack at FF (ps)
-     - see runs/signoff_closure2.rst
-     - not yet routed
+     - +3.6 in sign-off (runs/signoff_closure4.rst)
+     - not finished

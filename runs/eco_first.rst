@@ -234,3 +234,55 @@ items are the frozen block's 50 (the routing session's blind spot against
 held wires, runs/closure_route.rst) and 19 more from the ECO's own routing
 session, and on the record check, because the run was not made with
 ``--record``. Not signed off.
+
+On the signed-off frozen database
+---------------------------------
+
+The stage was run again on the signed-off frozen database
+(``build/flow_fix3``, runs/signoff_closure4.rst) into ``build/eco3``, with the
+commands of ``make eco`` and the files of commit 3f5d5ff. The figures below
+were read from its logs while it ran. The machine that held the run was
+replaced while the final stage was running, so the run never finished, and
+its logs and databases went with that machine.
+
+Timing before repair, with the updated kit and the scaled extraction rules,
+one corner a session: setup WNS -15.2 ps at SS on 6 endpoints, against
++16.6 ps in OpenROAD's extraction with the installed kit, so the update cost
+31.8 ps of setup there; setup +166.6 ps and hold +6.7 ps at TT; hold +3.2 ps
+at FF. The database held no banned instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it changed
+     - Result (OpenROAD, updated kit)
+   * - 1_setup_slow
+     - 3 cells new or resized
+     - setup WNS +15.8 ps at SS
+   * - 2_hold_fast
+     - 32 cells new or resized
+     - hold WNS +5.0 ps at FF
+   * - 3_hold_typical to 5_setup_slow
+     - ran to their end
+     - figures not kept
+   * - routing pass 1
+     - 173 nets: 66 without wires and 107 crossing the 35 new or resized cells; 959 s
+     - 16 items in the rule check after it
+   * - routing pass 2
+     - 14 nets
+     - 3 items
+   * - routing pass 3
+     - 1 net
+     - 1 item
+   * - routing pass 4
+     - 1 net
+     - no item
+   * - routed, slow corner
+     -
+     - setup WNS +15.4 ps, hold WNS +14.0 ps
+
+Not reached: the final stage, the timing after it at TT and FF, the ECO's
+own check, the hand-off views, ``signoff run`` on the ECO's configuration
+and the release run. The next run of the ECO starts from a rebuilt frozen
+database.

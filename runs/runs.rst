@@ -270,3 +270,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router, eight passes); 0 routing-check items; deck 0
      - 17,415
      - closure_route.rst, signoff_closure4.rst
+   * - kit-update ECO on the signed-off frozen database (``make eco`` commands, build/eco3), cut off before its final stage when the machine was replaced
+     - 3f5d5ff
+     - repair rounds and routing session (four passes)
+     - -15.2 before repair, +15.4 after routing (SS, updated kit, OpenROAD)
+     - 0 after routing
+     - +3.2 before, +5.0 after the fast round (FF, round's own view)
+     - 0
+     - 0 rule-check items after the fourth pass
+     -
+     - eco_first.rst

@@ -42,7 +42,7 @@ flat.
 | Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | signoff ir, runs/signoff_closure4.rst |
 | Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
 | Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure4.rst |
-| Kit-update ECO | signed off against every target, no banned cell | being rerun on the signed-off frozen database (build/eco3). On the previous repair: the updated kit cost 31.7 ps of setup at SS, no banned instance, every timing item passed in sign-off (setup +14.4 ps at SS, hold +4.7 ps at FF), SIGNOFF FAIL on the routing check (69 items) and the record check | runs/eco_first.rst |
+| Kit-update ECO | signed off against every target, no banned cell | not signed off. On the signed-off frozen database the updated kit cost 31.8 ps of setup at SS (to -15.2 ps, no banned instance); the repair rounds and four routing passes took it to +15.4 ps setup at SS with no rule-check item, and the run was cut off before its final stage when its machine was replaced. On the previous repair: every timing item passed in sign-off (setup +14.4 ps at SS, hold +4.7 ps at FF), SIGNOFF FAIL on the routing check (69 items) and the record check | runs/eco_first.rst |
 | Sign-off of the frozen block (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars (`--release`), 29 checks pass, signoff/pending empty | runs/signoff_closure4.rst |
 | Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | the frozen block's release run passes (runs/signoff_closure4.rst); the ECO's is not yet run, so 1.0 is not made | |
 
@@ -86,14 +86,18 @@ build folder and by scripts of three commits (a5ee641 up to the routed
 database, 47dfb09 for the repair rounds, 3f5d5ff for the routing session),
 not by one `make signoff` from a clean checkout of one commit; and its
 routing session took two earlier forms of the rule check's release in its
-first six passes (runs/closure_route.rst). Setup keeps 16.6 ps at SS, short
-of the 40 ps aimed for the kit update, which cost 31.7 ps there on the
-previous repair. The kit-update ECO is being rerun on this database; its
-earlier run on the previous repair signed off every timing item but failed
-the routing check (69 items) and the record check (runs/eco_first.rst).
-Release 1.0 needs the ECO's sign-off too and is not made. Detailed routing of
-the whole block still takes 2 h 51 min, most of it in the rows that the
-6,682 hold buffers of the tree stage fill.
+first six passes (runs/closure_route.rst). That database and the ECO run on
+it were lost when the build machine was replaced, before the ECO's final
+stage; a rebuild of every stage from one commit was started in `build/flow`
+and had not reached the routed database when these figures were written.
+Setup keeps 16.6 ps at SS, short of the 40 ps aimed for the kit update,
+which cost 31.8 ps there. The kit-update ECO is not signed off: its last
+run reached a routed database with +15.4 ps of setup at SS and no rule-check
+item, but not its final stage, its own check or `signoff run`
+(runs/eco_first.rst). Release 1.0 needs the ECO's sign-off too and is not
+made, and the ECO's hand-off views are not written. Detailed routing of the
+whole block still takes 2 h 51 min, most of it in the rows that the 6,682
+hold buffers of the tree stage fill.
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
