@@ -70,7 +70,7 @@ $(FLOW_DIR)/route.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/fix.inputs: FORCE
-	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
+	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/fix_session.sh flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS))
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -126,30 +126,18 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.inputs
 	NUM_CORES=$(ROUTE_CORES) KIT_CORNERS=slow openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_route.log flow/route.tcl
 
 # Repair on the routed database with extracted wires, one corner a round,
-# then one routing session for what the rounds changed
+# then one routing session for what the rounds changed, in passes with a rule
+# check after each (flow/fix_session.sh, which goes on from the last finished
+# step when a run was stopped)
 FIX_STEPS := 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
   5_4_fix_hold_typical:typical:hold 5_5_fix_hold_slow:slow:hold
 FIX_ENV = KIT_UPDATE_DIR= FIX_DIR=$(FLOW_DIR) FIX_PREFIX=fix
 fix: $(FLOW_DIR)/5_fix.odb
 $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
-	rm -f $(FLOW_DIR)/setup_critical.txt
-	input=$(FLOW_DIR)/5_route.odb; \
-	for entry in $(FIX_STEPS); do \
-	  IFS=: read -r name corner step <<< "$$entry"; \
-	  $(FIX_ENV) FIX_IN=$$input FIX_OUT=$(FLOW_DIR)/$$name.odb.tmp FIX_ROUND=$$name KIT_CORNERS=$$corner FIX_STEP=$$step \
-	    $(OPENROAD) -log $(FLOW_DIR)/$$name.log flow/route_fix.tcl || exit 1; \
-	  mv $(FLOW_DIR)/$$name.odb.tmp $(FLOW_DIR)/$$name.odb; \
-	  input=$(FLOW_DIR)/$$name.odb; \
-	done; \
-	for pass in 1 2 3 4 5 6 7 8; do \
-	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$$input FIX_OUT=$@.tmp KIT_CORNERS=slow NUM_CORES=$(ROUTE_CORES) \
-	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_6_fix_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
-	  $(FIX_ENV) FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$@.tmp \
-	    openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW_DIR)/5_7_fix_check_$$pass.log flow/route_fix_check.tcl || exit 1; \
-	  input=$@.tmp; \
-	  test -f $(FLOW_DIR)/route_again || break; \
-	done; \
-	mv $@.tmp $@
+	$(FIX_ENV) SESSION_DIR=$(FLOW_DIR) SESSION_IN=$(FLOW_DIR)/5_route.odb SESSION_OUT=$@ \
+	  SESSION_ROUNDS="$(FIX_STEPS)" SESSION_PASSES=8 SESSION_ROUND_CORES=$(NUM_CORES) \
+	  SESSION_ROUTE_CORES=$(ROUTE_CORES) SESSION_ROUTE_LOG=$(FLOW_DIR)/5_6_fix_route \
+	  SESSION_CHECK_LOG=$(FLOW_DIR)/5_7_fix_check flow/fix_session.sh $(FLOW_DIR)/fix.inputs
 
 final: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/final.inputs

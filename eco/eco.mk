@@ -32,26 +32,15 @@ $(ECO_DIR)/0_before.done: $(ECO_DIR)/0_frozen.odb $(KIT_UPDATE_DIR)/dont_use.txt
 	done
 	touch $@
 
-# Repair rounds and the routing session
-$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl $(ECO_SCRIPTS)
-	rm -f $(ECO_DIR)/setup_critical.txt
-	input=$(ECO_DIR)/0_frozen.odb; \
-	for entry in $(ECO_ROUNDS); do \
-	  IFS=: read -r name corner step <<< "$$entry"; \
-	  KIT_CORNERS=$$corner FIX_IN=$$input FIX_OUT=$(ECO_DIR)/$$name.odb.tmp FIX_ROUND=$$name FIX_STEP=$$step \
-	    $(ECO_OPENROAD) -log $(ECO_DIR)/$$name.log flow/route_fix.tcl || exit 1; \
-	  mv $(ECO_DIR)/$$name.odb.tmp $(ECO_DIR)/$$name.odb; \
-	  input=$(ECO_DIR)/$$name.odb; \
-	done; \
-	for pass in 1 2 3 4 5 6 7 8; do \
-	  KIT_CORNERS=slow FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$$input FIX_OUT=$@.tmp $(ECO_ENV) NUM_CORES=$(ECO_ROUTE_CORES) \
-	    openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_route_$$pass.log flow/route_fix_route.tcl || exit 1; \
-	  FIX_PASS=$$pass FIX_MAX_PASSES=8 FIX_IN=$@.tmp $(ECO_ENV) \
-	    openroad -exit -no_init -threads $(ECO_ROUTE_CORES) -log $(ECO_DIR)/6_check_$$pass.log flow/route_fix_check.tcl || exit 1; \
-	  input=$@.tmp; \
-	  test -f $(ECO_DIR)/route_again || break; \
-	done; \
-	mv $@.tmp $@
+# Repair rounds and the routing session (flow/fix_session.sh, which goes on
+# from the last finished step when a run was stopped)
+ECO_SESSION_FILES := flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl \
+  flow/fix_session.sh scripts/kit_update.py $(ECO_SCRIPTS)
+$(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done $(ECO_SESSION_FILES)
+	$(ECO_ENV) SESSION_DIR=$(ECO_DIR) SESSION_IN=$(ECO_DIR)/0_frozen.odb SESSION_OUT=$@ \
+	  SESSION_ROUNDS="$(ECO_ROUNDS)" SESSION_PASSES=8 SESSION_ROUND_CORES=$(ECO_CORES) \
+	  SESSION_ROUTE_CORES=$(ECO_ROUTE_CORES) SESSION_ROUTE_LOG=$(ECO_DIR)/6_route \
+	  SESSION_CHECK_LOG=$(ECO_DIR)/6_check flow/fix_session.sh $(ECO_SESSION_FILES)
 
 # Views, GDS, and timing at every corner
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_eco.odb eco/final.tcl eco/timing.tcl flow/gds_cuts.py
