@@ -152,8 +152,10 @@ floorplan-case: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_DIR)/case_moved_sram.log tests/cases/moved_sram.tcl
 	if CHECK_DB=$(FLOW_DIR)/case_moved_sram.odb $(OPENROAD) -log $(FLOW_DIR)/check_floorplan_case.log scripts/check_floorplan.tcl; then \
 	  echo "floorplan check accepted a moved SRAM"; exit 1; \
-	else \
+	elif grep -q '^FAIL macros: .*u_bank0.g_way.*2.*u_sram' $(FLOW_DIR)/check_floorplan_case.log; then \
 	  echo "floorplan check rejected the moved SRAM, as it must"; \
+	else \
+	  echo "floorplan check failed, but not on the moved SRAM"; exit 1; \
 	fi
 
 # Four-state simulation of the synthesized netlist in Icarus

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 read_db $flow_dir/3_place.odb
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [regexp {^u_bank0\..*u_way2\.} [$inst getName]]} {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_bank0\.g_way\\?\[2\\?\]\.u_sram\.u_macro$} [$inst getName]]} {
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + [ord::microns_to_dbu 3.0]}] $y
