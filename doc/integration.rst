@@ -307,12 +307,12 @@ check on each routed database.
      - ECO
    * - VDD
      - 18.9 mV (3%)
-     - 11.6 mV (1.66%), repaired closure build (runs/signoff_closure4.rst)
-     - not yet measured: the ECO's routed database is not finished (runs/eco_first.rst)
+     - 11.6 mV (1.66%) (runs/signoff_release.rst)
+     - 11.6 mV (1.66%) (runs/eco_release.rst)
    * - VSS
      - 18.9 mV (3%)
-     - 10.6 mV (1.52%), repaired closure build
-     - not yet measured
+     - 10.6 mV (1.52%)
+     - 10.6 mV (1.52%)
 
 Hand-off views
 --------------
@@ -322,10 +322,10 @@ Hand-off views
 ``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
 for one of them. Each is read from a finished database and never starts a
 flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
-``make handoff-frozen FLOW_DIR=build/flow_fix3 HANDOFF_DIR=build/handoff3``
-wrote every view below from the signed-off frozen database (database, GDS,
-LEF, both netlists, the pin order, Liberty and SPEF at SS, TT and FF, and the
-SDC of both modes). The ECO's views wait for a finished ECO database.
+``make handoff FLOW_DIR=build/flow ECO_DIR=build/eco`` wrote every view
+below for both, from the signed-off frozen database and its signed-off ECO
+(database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
+and FF, and the SDC of both modes).
 
 .. list-table::
    :header-rows: 1
@@ -401,16 +401,15 @@ setup, hold, slew and capacitance with allowed cells only, one corner a
 round, legalizes only the new and resized cells, and routes the nets that
 changed in one session.
 
-What the ECO changed has been measured on two databases, both recorded in
-runs/eco_first.rst. On the previous repair of the frozen block, a routed ECO
-database was finished and signed off on every timing item, but failed the
-routing check. On the signed-off frozen database the ECO's repair rounds
-and its routing session ran (the updated kit cost 31.8 ps of setup at SS,
-from +16.6 ps to -15.2 ps; three cells resized for setup and 32 cells new or
-resized in the fast-corner hold round took it to +15.4 ps setup at SS after routing, with no rule-check item after the
-fourth routing pass), and the run was then cut off before its final stage,
-so no finished ECO database, and so no ECO hand-off view, exists yet. The
-ECO column below is filled when one does.
+What the ECO changed, on the frozen database of the release
+(runs/eco_release.rst): the update cost 31.8 ps of setup at SS (from +16.4
+ps to -15.4 ps); the frozen database held no banned instance; its setup
+round at SS reported 3 cells new or resized and its hold round at FF 32, and
+against the frozen database the ECO has 35 cells added and two swapped to
+another threshold voltage, none moved or removed. Pins, pin
+order, outline, ports, logic and clock tree are unchanged (sign-off's frozen
+check), so the LEF outline, the pins and the supply straps are the same in
+both hand-off folders; the Liberty views and SPEF differ.
 
 .. list-table::
    :header-rows: 1
@@ -420,14 +419,18 @@ ECO column below is filled when one does.
      - Frozen block
      - ECO
    * - banned cells placed
-     - 0 (the ECO stage's timing of the signed-off database)
-     - not finished
-   * - standard cells
-     - 69,674 placed (runs/signoff_closure4.rst)
-     - not finished
+     - 0
+     - 0
+   * - standard cells placed
+     - 69,674
+     - 69,709
    * - worst setup slack at SS (ps)
-     - +16.6 in sign-off (runs/signoff_closure4.rst)
-     - not finished
+     - +16.4 (installed kit)
+     - +15.4 (updated kit)
    * - worst hold slack at FF (ps)
-     - +3.6 in sign-off (runs/signoff_closure4.rst)
-     - not finished
+     - +3.4 (installed kit)
+     - +4.8 (updated kit)
+   * - SLVT share
+     - 5.7%
+     - 5.7%
+

@@ -284,5 +284,5 @@ at FF. The database held no banned instance.
 
 Not reached: the final stage, the timing after it at TT and FF, the ECO's
 own check, the hand-off views, ``signoff run`` on the ECO's configuration
-and the release run. The next run of the ECO starts from a rebuilt frozen
-database.
+and the release run. The stage was then run on the frozen database rebuilt
+from one commit, to its sign-off (runs/eco_release.rst).

@@ -280,3 +280,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 rule-check items after the fourth pass
      -
      - eco_first.rst
+   * - frozen block, every stage by make in an empty build folder (build/flow), sign-off at the release bars
+     - b315719 (stages up to routing from 30e2566, same flow files)
+     - routed, final, sign-off (SIGNOFF PASS, ``--release``)
+     - +16.4 (SS, sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - 0
+     - 0 (router; four passes of the repair session, 0 routing-check items); deck 0
+     - 17,415
+     - signoff_release.rst
+   * - kit-update ECO on that database (``make eco``, build/eco), sign-off with ``--record`` and at the release bars
+     - 2e82ffa (flow files as in b315719)
+     - routed, GDS, sign-off (SIGNOFF PASS)
+     - -15.4 before repair (OpenROAD); +15.4 (SS, sign-off, updated kit)
+     - 0
+     - +4.8 (FF, sign-off, updated kit)
+     - 0
+     - 0 (router; four passes, 0 routing-check items); deck 0
+     - 17,418
+     - eco_release.rst

@@ -12,39 +12,44 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 
 ## Targets and results
 
-The RTL is frozen at af3a636. The bench figures are from `make test` on that
-RTL. The frozen block's layout figures are from the second closure build,
-every stage run by make from the files of commit a5ee641 in `build/flow`,
-repaired on its routed database in a copy, `build/flow_fix3`: the repair
-rounds of commit 47dfb09 and the routing session, its rule check after each
-pass and the final stage of commit 3f5d5ff, run by the commands of `make fix`
-and `make final` (runs/closure_route.rst). The sign-off figures are from
-`signoff run signoff/amiens_rmu.toml -D flow=build/flow_fix3 -j 12 --release`,
-which ended SIGNOFF PASS (runs/signoff_closure4.rst). Everything through an
-SRAM rests on the typical-only SRAM views, so those figures, power and IR
-drop are estimates. The block is one flat level, so its timing is already
-flat.
+Release 1.0 is tagged `v1.0`. The RTL is frozen at af3a636. The frozen
+block's figures are from one build of every stage by make in an empty
+`build/flow` (`make final`), from the flow files of commit b315719, which
+are those of every later commit up to the release (runs/signoff_release.rst).
+The ECO's figures are from `make kit-update` and `make eco` on a copy of that
+routed database (runs/eco_release.rst). The sign-off runs:
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput on hits to different banks | 2 requests a cycle | 2.0 | bench, `+test=workload` (in the sign-off run) |
-| Hit latency without contention | at most 8 cycles | 7 | bench, `+test=workload` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | signoff coverage |
-| Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | signoff mutants |
-| Core clock at SS, 0.63 V, 100 C, func | 1.111 ns, setup slack 0 or more, 40 ps aimed for the kit update | +16.6 ps at SS (`u_tracker.g_mapping[2].bank` to `update[35]`), +175.1 at TT, +242.8 at FF; shift +4.79 ns at SS; the 40 ps aim is not reached | signoff slack, runs/signoff_closure4.rst |
-| Hold, every corner, func and shift | no violation | +14.4 ps at SS, +7.5 at TT, +3.6 at FF (the `fill_rsp_id[1]` input) | signoff slack, runs/signoff_closure4.rst |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode | signoff electrical |
-| Standard cells | about 50,000 | 62,290 at synthesis; 69,674 placed after the tree, its repair and the repair rounds (6,828 hold buffers at FF, 146 of them from the rounds, and 5 on the reset pins in shift) | signoff placement and size, `build/flow_fix3` |
-| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 59.6% after routing | floorplan stage, doc/plan.rst, signoff figures |
-| Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | floorplan stage, signoff goals |
-| Routing | no overflow, no marker | global route 0 overflow; detailed route 0 markers in 2 h 51 min at 12 threads; the repair's routing session 0 router markers in eight passes (89 min of routing and 62 min of rule checks; 50 check items after the first pass, none after the eighth); sign-off routing check passes | runs/closure_route.rst, signoff routing and drc |
-| LVS | pass | pass | signoff lvs |
-| Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | signoff ir, runs/signoff_closure4.rst |
-| Equivalence of the final netlist with the RTL | pass | pass on the routed netlist; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | signoff rtl |
-| Final netlist against synthesis, gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | runs/signoff_closure4.rst |
-| Kit-update ECO | signed off against every target, no banned cell | not signed off. On the signed-off frozen database the updated kit cost 31.8 ps of setup at SS (to -15.2 ps, no banned instance); the repair rounds and four routing passes took it to +15.4 ps setup at SS with no rule-check item, and the run was cut off before its final stage when its machine was replaced. On the previous repair: every timing item passed in sign-off (setup +14.4 ps at SS, hold +4.7 ps at FF), SIGNOFF FAIL on the routing check (69 items) and the record check | runs/eco_first.rst |
-| Sign-off of the frozen block (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars (`--release`), 29 checks pass, signoff/pending empty | runs/signoff_closure4.rst |
-| Release 1.0 | `signoff run --release` on both configurations, tag v1.0 | the frozen block's release run passes (runs/signoff_closure4.rst); the ECO's is not yet run, so 1.0 is not made | |
+- frozen block: `signoff run signoff/amiens_rmu.toml -D flow=build/flow --release`, SIGNOFF PASS
+- ECO: `signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow -D eco=build/eco --record`, SIGNOFF PASS, then the same with `--release`, SIGNOFF PASS
+
+Everything through an SRAM rests on the typical-only SRAM views, so those
+figures, power and IR drop are estimates. The block is one flat level, so
+its timing is already flat. Slack is worst slack from the sign-off
+command's reports, extracted, one corner a session.
+
+| Target | Specification | Frozen block | Kit-update ECO | Run |
+|---|---|---|---|---|
+| Throughput on hits to different banks | 2 requests a cycle | 2.0 | 2.0 (same RTL) | bench, `+test=workload`, in both sign-off runs |
+| Hit latency without contention | at most 8 cycles | 7 | 7 | bench, `+test=workload` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | same | signoff coverage |
+| Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | same | signoff mutants |
+| Setup, func, core clock 1.111 ns | 0 or more at SS, TT and FF; 40 ps aimed for at freeze | +16.4 ps at SS (`u_tracker.g_mapping[2].bank` to `update[35]`), +175.2 at TT, +242.6 at FF; the 40 ps aim is not reached | +15.4 ps at SS, +170.1 at TT, +241.6 at FF (updated kit) | signoff slack |
+| Setup, shift | 0 or more | +4,785.7 ps at SS, +4,835.5 at TT, +4,864.0 at FF | +4,781.4, +4,832.0, +4,861.0 | signoff slack |
+| Hold, func and shift | no violation | +14.3 ps at SS, +7.5 at TT, +3.4 at FF (`fill_rsp_id[1]`) | +13.9, +7.9, +4.8 | signoff slack |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode | pass | signoff electrical |
+| Standard cells | about 50,000 | 62,290 at synthesis; 69,674 placed after the tree, its repair and the repair rounds (6,682 hold buffers at FF from the tree stage, 146 cells from the rounds) | 69,709 (35 added, 2 swapped to another threshold voltage) | signoff size and placement |
+| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 59.6% after routing | 59.6% | floorplan stage, signoff figures |
+| Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check: 0 changes) | signoff goals, frozen |
+| Routing | no overflow, no marker | detailed route 0 markers (1 h 16 min at 12 threads); repair session 0 router markers and 0 rule-check items after four passes | 0 router markers, 0 rule-check items after four passes | signoff routing, runs/signoff_release.rst |
+| DRC, LVS | pass | pass | pass | signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD, 1.52% VSS | signoff ir |
+| Equivalence of the final netlist with the RTL | pass | pass; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | same | signoff rtl |
+| Gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | pass | both sign-off runs |
+| Kit-update bans | no banned instance, SRAMs as frozen, SLVT at most 28% | 0 banned instances | 0 banned instances; 12 SRAMs at their frozen place and orientation; SLVT 5.7% | `make check-eco`, signoff frozen |
+| Pins, pin order, outline | as frozen | | 0 changes | signoff frozen |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks pass, signoff/pending empty | SIGNOFF PASS at the release bars, 30 checks pass (record included), signoff/pending empty | runs/signoff_release.rst, runs/eco_release.rst |
+| Own checks | pass, and reject their bad inputs | floorplan, SLVT and scan checks, four-state simulation, scan shift through all eight chains: pass; each rejects its bad input | ECO check passes and rejects a banned cell | runs/signoff_release.rst, runs/eco_release.rst |
+| Release 1.0 | `signoff run --release` on both, tag v1.0 | passes | passes | tag `v1.0` |
 
 ## What is closed and what is open
 
@@ -52,10 +57,10 @@ Closed: the specification (doc/plan.rst, doc/interface.rst), the review
 table (doc/design_review.rst), the two Murphi models (`make model`), the RTL
 (frozen), the self-checking testbench with its reference model, coverage and
 mutants, the constraints for both modes, and our own stages from synthesis to
-the GDS. The project's own checks run from make: the floorplan and scan check
-on any database, the four-state simulation, the scan shift simulation through
-all eight chains and the ECO check, each with a bad input that it must
-reject.
+the GDS. The frozen block is signed off from one build of one commit's
+files, and the kit-update ECO on its routed database is signed off too
+(figures above). The hand-off views of both are written by `make handoff`
+(doc/integration.rst).
 
 In the closure the outline became fixed numbers (doc/plan.rst), timing repair
 moved to sessions of one corner each, every port got a buffer, the power
@@ -69,35 +74,21 @@ special net and routes only what the rounds changed, in passes, with the
 router's own rule check after each pass sending the held net of every pair
 it finds back to routing, since the router does not judge corner spacing and
 end-of-line rules against held wires; clock nets keep their wires
-(runs/closure_route.rst, review rows DR-25 to DR-27). The same scripts serve
-the kit-update ECO.
+(runs/closure_route.rst, review rows DR-25 to DR-27). The rounds and passes
+keep each finished step, so a stopped run goes on from there
+(flow/fix_session.sh). The same scripts serve the kit-update ECO.
 
-Closed: the frozen block is signed off. `signoff run --release` on the
-repaired database ended SIGNOFF PASS with signoff/pending empty: setup +16.6
-ps at SS, hold +3.6 ps at FF, routing check, kit deck and LVS clean, IR drop
-1.66% VDD and 1.52% VSS (runs/signoff_closure4.rst). Of the project's own
-checks on that database, the final-database check passed (71 items, SLVT
-5.7%) and the scan shift simulation of its final netlist passed through all
-eight chains (7,360 shift cycles); the four-state simulation and the
-floorplan and scan checks ran in CI on a clean clone of 47dfb09.
-
-Open: the frozen database was built by make's commands in copies of one
-build folder and by scripts of three commits (a5ee641 up to the routed
-database, 47dfb09 for the repair rounds, 3f5d5ff for the routing session),
-not by one `make signoff` from a clean checkout of one commit; and its
-routing session took two earlier forms of the rule check's release in its
-first six passes (runs/closure_route.rst). That database and the ECO run on
-it were lost when the build machine was replaced, before the ECO's final
-stage; a rebuild of every stage from one commit was started in `build/flow`
-and had not reached the routed database when these figures were written.
-Setup keeps 16.6 ps at SS, short of the 40 ps aimed for the kit update,
-which cost 31.8 ps there. The kit-update ECO is not signed off: its last
-run reached a routed database with +15.4 ps of setup at SS and no rule-check
-item, but not its final stage, its own check or `signoff run`
-(runs/eco_first.rst). Release 1.0 needs the ECO's sign-off too and is not
-made, and the ECO's hand-off views are not written. Detailed routing of the
-whole block still takes 2 h 51 min, most of it in the rows that the 6,682
-hold buffers of the tree stage fill.
+Open: setup keeps 16.4 ps at SS in the frozen block, short of the 40 ps
+aimed for at freeze; the update cost 31.8 ps there, and the ECO closed it
+with 35 added cells and two threshold-voltage swaps, without SLVT registers.
+Detailed routing of the whole block takes 1 h 16 min on the current build
+machine at 12 threads (2 h 51 min on the earlier one), most of it in the
+rows that the 6,682 hold buffers of the tree stage fill. CI took 26 min 51 s
+on a clean clone beside a full build, against the 20 min aimed for. The
+whole of `make signoff` from a clean checkout was not run as one command:
+its parts ran by their make targets in the same build folder (make final,
+the frozen sign-off, the own checks, make eco and the ECO's sign-off and
+checks).
 
 Known weaknesses: two mutants survive, and no test at the ports can catch
 either. One inverts bit 4 of the hot-page queue's head pointer at its
