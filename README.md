@@ -83,8 +83,10 @@ aimed for at freeze; the update cost 31.8 ps there, and the ECO closed it
 with 35 added cells and two threshold-voltage swaps, without SLVT registers.
 Detailed routing of the whole block takes 1 h 16 min on the current build
 machine at 12 threads (2 h 51 min on the earlier one), most of it in the
-rows that the 6,682 hold buffers of the tree stage fill. CI took 26 min 51 s
-on a clean clone beside a full build, against the 20 min aimed for. The
+rows that the 6,682 hold buffers of the tree stage fill. CI (`.ci/run` with
+an empty HOME on a clean clone of 2c63be7) took 19 min 46 s on an otherwise
+idle machine, and 26 min 51 s on a clean clone of 30e2566 beside a full
+build. The
 whole of `make signoff` from a clean checkout was not run as one command:
 its parts ran by their make targets in the same build folder (make final,
 the frozen sign-off, the own checks, make eco and the ECO's sign-off and
