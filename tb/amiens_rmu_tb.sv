@@ -209,6 +209,17 @@ module amiens_rmu_tb;
     return random_below(100) < percent;
   endfunction
 
+  // The AXI4-Lite master runs at axil_aclk edges, which share a time step with the clk monitor's, so it draws
+  // from its own stream and its values do not depend on which of the two runs first.
+  bit [63:0] axil_random_state = 64'hD1B5_4A32_D192_ED03;
+
+  function automatic bit [31:0] axil_random_word();
+    axil_random_state = axil_random_state ^ (axil_random_state << 13);
+    axil_random_state = axil_random_state ^ (axil_random_state >> 7);
+    axil_random_state = axil_random_state ^ (axil_random_state << 17);
+    return axil_random_state[47:16];
+  endfunction
+
   // Stimulus of each test depends on its name and the seed alone
   function automatic void reseed(string name);
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D) ^ 64'(name.len() * 7919);
@@ -216,6 +227,9 @@ module amiens_rmu_tb;
       random_state = random_state ^ (64'(name[i]) << (8 * (i % 7)));
     if (random_state == 0)
       random_state = 64'h1;
+    axil_random_state = random_state ^ 64'hD1B5_4A32_D192_ED03;
+    if (axil_random_state == 0)
+      axil_random_state = 64'h1;
   endfunction
 
   // Failure ends the run at once
@@ -503,11 +517,15 @@ module amiens_rmu_tb;
 
   // Core-clock monitor and drivers. Inputs of the design change only by nonblocking assignment here, so the
   // design never sees them change at the edge that samples them.
-  always @(posedge clk) begin
-    longint latency;
-    bit inputs_blocked;
-    bit outputs_blocked;
-    bit steady;
+  // Edge count and reset edges, once for each clk edge. The axil_aclk monitor below rises in the same time step
+  // as clk, and the simulator may run it before or after the clk monitor, so whichever of the two runs first
+  // counts the edge.
+  realtime counted_edge_time = -1.0;
+
+  function automatic void count_core_edge();
+    if (counted_edge_time == $realtime)
+      return;
+    counted_edge_time = $realtime;
     edge_count = edge_count + 1;
 
     // Reset edges at the port
@@ -523,6 +541,18 @@ module amiens_rmu_tb;
       if (trace)
         $display("%0d core reset R1", edge_count);
     end
+  endfunction
+
+  always @(posedge clk) begin
+    longint latency;
+    bit inputs_blocked;
+    bit outputs_blocked;
+    bit steady;
+    bit closed;
+    count_core_edge();
+
+    // A resume taken by the axil_aclk monitor at this edge counts from the next one, in either order
+    closed = l2_closed || resume_edge == edge_count;
     inputs_blocked = !core_samples[4];
     outputs_blocked = !core_samples[4] && !core_samples[5];
     steady = powered && core_samples[4] && core_samples[5];
@@ -563,9 +593,9 @@ module amiens_rmu_tb;
 
       // L2 channels closed until the resume write. The readys then rise RESUME_CYCLES after it, or with
       // ce_cmd_ready if the banks are still initializing, and are first seen high one edge later.
-      if (l2_closed && (l2_rd_ready || l2_wr_ready))
+      if (closed && (l2_rd_ready || l2_wr_ready))
         fail($sformatf("l2 ready high (rd %0d wr %0d) before L2_RESUME was written after the core reset", l2_rd_ready, l2_wr_ready));
-      if (!l2_closed && l2_open_edge < 0) begin
+      if (!closed && l2_open_edge < 0) begin
         longint due;
         due = resume_edge + RESUME_CYCLES + 1;
         if (core_ready_edge < 0 || core_ready_edge > due)
@@ -634,7 +664,7 @@ module amiens_rmu_tb;
                  fill_rsp_frame, taken ? "taken" : "dropped");
       if (fill_real && !taken)
         fail($sformatf("bench error: fill response id %0d page %h is not outstanding", fill_rsp_id, fill_rsp_page));
-      if (fill_stale && taken && !l2_closed)
+      if (fill_stale && taken && !closed)
         fail($sformatf("fill response id %0d page %h to a request from before the core reset was installed after L2_RESUME",
                        fill_rsp_id, fill_rsp_page));
       fill_busy = 1'b0;
@@ -948,6 +978,8 @@ module amiens_rmu_tb;
   bit [1:0] b_held;
   bit [9:0] irq_inputs = 10'd0;
   longint irq_settled_edge = 0;
+  bit core_busy = 1'b0;
+  bit reports_loose = 1'b0;
   bit r_waiting = 1'b0;
   bit [33:0] r_held;
 
@@ -979,6 +1011,7 @@ module amiens_rmu_tb;
     bit inputs_blocked;
     bit outputs_blocked;
     bit steady;
+    count_core_edge();
     axil_edge_count = axil_edge_count + 1;
 
     // Forwarded clock edges
@@ -1032,14 +1065,15 @@ module amiens_rmu_tb;
         fail("R response before AR was taken");
     end
     // Interrupt level. It is judged only when no request, response or write to the interrupt registers
-    // is in flight, because the bench sees events later than the design does.
-    if ({irq_known, irq_expected, reg_irq_enable, model.reports_loose} != irq_inputs || model.outstanding_count() != 0 ||
-        model.responses_due() != 0 || fill_busy || (axil_active && axil_job.write && axil_job.address[11:3] == 9'h00A)) begin
-      irq_inputs = {irq_known, irq_expected, reg_irq_enable, model.reports_loose};
+    // is in flight, because the bench sees events later than the design does. Core activity is taken from
+    // the last falling edge, since the clk monitor may not have run yet at this edge.
+    if ({irq_known, irq_expected, reg_irq_enable, reports_loose} != irq_inputs || core_busy ||
+        (axil_active && axil_job.write && axil_job.address[11:3] == 9'h00A)) begin
+      irq_inputs = {irq_known, irq_expected, reg_irq_enable, reports_loose};
       irq_settled_edge = edge_count + 60;
     end
     if (steady && irq_known && edge_count > irq_settled_edge &&
-        !(model.reports_loose && (reg_irq_enable & 4'b0011) != 0) &&
+        !(reports_loose && (reg_irq_enable & 4'b0011) != 0) &&
         axil_irq != |(irq_expected & reg_irq_enable))
       fail($sformatf("axil_irq is %0d with IRQ_STATUS %h and IRQ_ENABLE %h expected", axil_irq, irq_expected, reg_irq_enable));
 
@@ -1105,10 +1139,10 @@ module amiens_rmu_tb;
     axil_awvalid <= axil_active && axil_job.write && !axil_address_done && (axil_job.order != 2 || axil_steps >= axil_job.gap);
     axil_wvalid <= axil_active && axil_job.write && !axil_data_done && (axil_job.order != 1 || axil_steps >= axil_job.gap);
     axil_arvalid <= axil_active && !axil_job.write && !axil_address_done;
-    axil_awaddr <= (axil_active && axil_job.write && !axil_address_done) ? axil_job.address : 12'(random_word());
-    axil_araddr <= (axil_active && !axil_job.write && !axil_address_done) ? axil_job.address : 12'(random_word());
-    axil_wdata <= (axil_active && axil_job.write && !axil_data_done) ? axil_job.data : random_word();
-    axil_wstrb <= (axil_active && axil_job.write && !axil_data_done) ? axil_job.strobe : 4'(random_word());
+    axil_awaddr <= (axil_active && axil_job.write && !axil_address_done) ? axil_job.address : 12'(axil_random_word());
+    axil_araddr <= (axil_active && !axil_job.write && !axil_address_done) ? axil_job.address : 12'(axil_random_word());
+    axil_wdata <= (axil_active && axil_job.write && !axil_data_done) ? axil_job.data : axil_random_word();
+    axil_wstrb <= (axil_active && axil_job.write && !axil_data_done) ? axil_job.strobe : 4'(axil_random_word());
     axil_bready <= axil_active && axil_job.write && axil_response_seen >= axil_job.response_delay;
     axil_rready <= axil_active && !axil_job.write && axil_response_seen >= axil_job.response_delay;
   endfunction
@@ -1166,6 +1200,8 @@ module amiens_rmu_tb;
 
   // Interrupt events
   always @(negedge clk) begin
+    core_busy = model.outstanding_count() != 0 || model.responses_due() != 0 || fill_busy;
+    reports_loose = model.reports_loose;
     if (powered) begin
       if (model.hot_queued_events > seen_hot_queued)
         irq_expected[0] = 1'b1;
@@ -1301,6 +1337,7 @@ module amiens_rmu_tb;
     #(period_ns * 0.61);
     axil_aresetn = 1'b1;
     repeat (4) @(posedge clk);
+    @(negedge clk);
     powered = 1'b1;
     wait_ready();
     check_registers();
@@ -1310,18 +1347,27 @@ module amiens_rmu_tb;
   endtask
 
   // Resets from the pins
+  // The offsets are drawn before waiting for the edge, since other processes draw at clock edges
   task automatic core_reset(int low_cycles);
+    real fall_offset;
+    real rise_offset;
+    fall_offset = period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0);
+    rise_offset = period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0);
     @(posedge clk);
-    #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    #(fall_offset);
     rst_n = 1'b0;
     repeat (low_cycles) @(posedge clk);
-    #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    #(rise_offset);
     rst_n = 1'b1;
   endtask
 
   task automatic register_reset(int low_edges);
+    real fall_offset;
+    real rise_offset;
+    fall_offset = period_ns * (real'(random_below(2)) + 0.1 + 0.8 * real'(random_below(100)) / 100.0);
+    rise_offset = period_ns * (real'(random_below(2)) + 0.1 + 0.8 * real'(random_below(100)) / 100.0);
     @(posedge axil_aclk);
-    #(period_ns * (real'(random_below(2)) + 0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    #(fall_offset);
     axil_aresetn = 1'b0;
     reg_count_enable = 1'b1;
     reg_epoch_length = 32'h0001_0000;
@@ -1331,7 +1377,7 @@ module amiens_rmu_tb;
     irq_expected = 4'h0;
     irq_known = 1'b0;
     repeat (low_edges) @(posedge axil_aclk);
-    #(period_ns * (real'(random_below(2)) + 0.1 + 0.8 * real'(random_below(100)) / 100.0));
+    #(rise_offset);
     axil_aresetn = 1'b1;
   endtask
 
@@ -3030,6 +3076,7 @@ module amiens_rmu_tb;
         begin
           wait (axil_aresetn == 1'b0);
           repeat (4) @(posedge axil_aclk);
+          @(negedge clk);
           axil_read(REG_IRQ_ENABLE, 0, data);
           if (data != 32'd0)
             fail($sformatf("IRQ_ENABLE reads %h in the first access after the register reset", data));
