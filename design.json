@@ -61,7 +61,7 @@
       "+test=review_commit_order",
       "+test=review_install_counts",
       "+test=review_reset_move",
-      "+test=review_reset_fill"
+      "+test=review_reset_fill,fill_reset_ids"
     ]
   },
   "spec": "doc/interface.rst",

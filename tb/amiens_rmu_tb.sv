@@ -1903,6 +1903,66 @@ module amiens_rmu_tb;
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it, and
   // one process calling every test gives a C++ function that takes many minutes to compile.
   string test_now = "";
+  // Fill unit tests
+  // Every fill id is outstanding when the core is reset, and the responder answers all sixteen while L2 is
+  // closed. The reset empties the fill table, so each response must be dropped whatever its id held.
+  task automatic test_fill_reset_ids();
+    bit [31:0] pages[$];
+    int outstanding;
+    int waited;
+    auto_resume = 1'b0;
+    set_irq_enable(4'b1000);
+    for (int bank = 0; bank < 2; bank++)
+      for (int index = 0; index < 8; index++)
+        pages.push_back(new_page(1'(bank), chance(50) ? DEVICE_LINK : DEVICE_HBM));
+    foreach (pages[index]) begin
+      fill_hold.push_back(pages[index]);
+      send(1'b0, pages[index], random_below(512));
+    end
+
+    // Eight fills a bank take all sixteen ids
+    waited = 0;
+    do begin
+      cycles(1);
+      waited++;
+      if (waited > 500)
+        fail($sformatf("%0d of 16 fills requested after %0d cycles", outstanding, waited));
+      outstanding = 0;
+      foreach (pages[index])
+        if (model.fill_waiting(pages[index]))
+          outstanding++;
+    end while (outstanding < 16);
+    cycles(random_below(10));
+    core_reset(12 + random_below(6));
+    fill_hold.delete();
+    if (stale_jobs.size() != 16)
+      fail($sformatf("bench error: %0d fills held across the reset, expected 16", stale_jobs.size()));
+
+    // Stale responses before L2_RESUME
+    stale_match = 1'b0;
+    stale_send = 16;
+    waited = 0;
+    while (stale_send > 0 || fill_busy) begin
+      cycles(1);
+      waited++;
+      if (waited > 1000)
+        fail($sformatf("%0d responses from before the core reset not taken", stale_send + fill_busy));
+    end
+    cycles(4);
+    reg_expect(REG_FILL_DROPPED, 32'd16, "FILL_DROPPED after sixteen responses from before the core reset");
+    check_irq();
+
+    // Each page is fetched again once L2 opens
+    software_resume();
+    foreach (pages[index])
+      send(1'b0, pages[index], random_below(512));
+    drain_requests();
+    foreach (pages[index])
+      if (fills_for(pages[index]) != 2)
+        fail($sformatf("page %h fetched %0d times, expected once before and once after the core reset", pages[index],
+                       fills_for(pages[index])));
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2009,6 +2069,12 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("review_reset_fill");
     test_review_reset_fill();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("fill_reset_ids");
+    test_fill_reset_ids();
     test_now = "";
   end
 
