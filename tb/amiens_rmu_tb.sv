@@ -1903,6 +1903,140 @@ module amiens_rmu_tb;
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it, and
   // one process calling every test gives a C++ function that takes many minutes to compile.
   string test_now = "";
+
+  // Counter tests
+
+  // Set of a bank that no test has used, along with the eight sets one index bit away from it
+  function automatic int counter_free_set(bit bank);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      int set;
+      bit used;
+      set = random_below(256);
+      used = set_use.exists({bank, 8'(set)});
+      for (int index_bit = 0; index_bit < 8; index_bit++)
+        used = used || set_use.exists({bank, 8'(set ^ (1 << index_bit))});
+      if (!used)
+        return set;
+    end
+    fail("bench error: no unused set with unused neighbours");
+    return 0;
+  endfunction
+
+  // Reads and writes to each page in random order, each page with its own numbers
+  task automatic counter_traffic(bit [31:0] pages[$], int reads[$], int writes[$]);
+    int left[2][$];
+    int total;
+    left[0] = reads;
+    left[1] = writes;
+    total = reads.sum() + writes.sum();
+    while (total > 0) begin
+      int index;
+      bit write;
+      index = random_below(pages.size());
+      write = 1'(random_below(2));
+      if (left[write][index] == 0)
+        write = !write;
+      if (left[write][index] == 0)
+        continue;
+      send(write, pages[index], random_below(512));
+      left[write][index]--;
+      total--;
+    end
+    quiesce();
+  endtask
+
+  // Every way of a set and of its eight neighbours at one index bit, in both banks, holds a page with its own
+  // read and write counts. An address bit of a way macro that is stuck or swapped makes two of these sets share
+  // a way, so a page is evicted and fetched twice, or lands in another way and its counters read wrong.
+  task automatic test_counter_way_address();
+    bit [31:0] pages[$];
+    int reads[$];
+    int writes[$];
+    set_thresholds(8'd0, 8'd0);
+    for (int bank = 0; bank < 2; bank++) begin
+      int base;
+      base = counter_free_set(1'(bank));
+      for (int index_bit = -1; index_bit < 8; index_bit++) begin
+        int set;
+        set = (index_bit < 0) ? base : base ^ (1 << index_bit);
+        for (int way = 0; way < 4; way++)
+          pages.push_back(new_page(1'(bank), 1'(random_below(2)), set));
+      end
+    end
+
+    // Installs, four to a set, so every way is taken
+    foreach (pages[index])
+      send(1'(random_below(2)), pages[index], random_below(512));
+    quiesce();
+    foreach (pages[index])
+      if (model.way_of(pages[index]) < 0)
+        fail($sformatf("bench error: way of page %h unknown", pages[index]));
+
+    // Hits with counts of their own
+    foreach (pages[index]) begin
+      reads.push_back(random_below(6));
+      writes.push_back(random_below(6));
+    end
+    counter_traffic(pages, reads, writes);
+    foreach (pages[index]) begin
+      expect_counter(pages[index], 1'b0, "way address");
+      expect_counter(pages[index], 1'b1, "way address");
+    end
+    check_statistics();
+  endtask
+
+  // After a boundary and some counted traffic, every counter of both banks and both kinds is read back once
+  // the sweep has gone round. Counters of the pages hit here read their counts, and every other one reads 0.
+  task automatic test_counter_sweep();
+    bit [31:0] pages[$];
+    int reads[$];
+    int writes[$];
+    int expected[int];
+    set_thresholds(8'd0, 8'd0);
+    epoch_now();
+
+    // One to four pages in a set and in each of its neighbours at one index bit
+    for (int bank = 0; bank < 2; bank++) begin
+      int base;
+      base = counter_free_set(1'(bank));
+      for (int index_bit = -1; index_bit < 8; index_bit++) begin
+        int set;
+        set = (index_bit < 0) ? base : base ^ (1 << index_bit);
+        for (int way = 0; way <= (index_bit + 1) % 4; way++)
+          pages.push_back(new_page(1'(bank), 1'(random_below(2)), set));
+      end
+    end
+    foreach (pages[index])
+      send(1'b0, pages[index], random_below(512));
+    quiesce();
+    foreach (pages[index]) begin
+      reads.push_back(random_range(1, 12));
+      writes.push_back(random_range(1, 12));
+    end
+    counter_traffic(pages, reads, writes);
+    foreach (pages[index])
+      for (int write = 0; write < 2; write++) begin
+        if (model.expected_count(pages[index], 1'(write)) < 0)
+          fail($sformatf("bench error: counter of page %h unknown", pages[index]));
+        expected[model.counter_key(pages[index], 1'(write))] = model.expected_count(pages[index], 1'(write));
+      end
+
+    // The sweep clears one word a cycle while the write port is free, so 128 quiet cycles finish it
+    cycles(200);
+    for (int write = 0; write < 2; write++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int set = 0; set < 256; set++)
+          for (int way = 0; way < 4; way++) begin
+            int key;
+            int count;
+            key = {1'(write), 1'(bank), 8'(set), 2'(way)};
+            query_entry(1'(bank), 8'(set), way, 1'(write), count);
+            if (count != (expected.exists(key) ? expected[key] : 0))
+              fail($sformatf("%s counter of bank %0d set %0d way %0d reads %0d after the boundary, expected %0d",
+                             write ? "write" : "read", bank, set, way, count, expected.exists(key) ? expected[key] : 0));
+          end
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2009,6 +2143,18 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("review_reset_fill");
     test_review_reset_fill();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("counter_way_address");
+    test_counter_way_address();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("counter_sweep");
+    test_counter_sweep();
     test_now = "";
   end
 
