@@ -56,7 +56,7 @@
       "+test=ce_errors,axil,reset_axil",
       "+test=epoch_hot,reset_core,random +seed=2",
       "+test=random +seed=1",
-      "+test=review_stalled_lane",
+      "+test=review_stalled_lane,hot_pairs",
       "+test=review_post_race",
       "+test=review_commit_order",
       "+test=review_install_counts",

@@ -1903,6 +1903,163 @@ module amiens_rmu_tb;
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it, and
   // one process calling every test gives a C++ function that takes many minutes to compile.
   string test_now = "";
+
+  // Hot-page queue order
+  bit [31:0] hot_pages[2][$];
+  bit hot_used[bit [32:0]];
+  bit [32:0] hot_expected[$];
+  longint hot_dropped_expected = 0;
+
+  // A page of the bank whose report of this kind has not come in this epoch
+  function automatic bit hot_pick(bit bank, bit write, output bit [31:0] page);
+    foreach (hot_pages[bank][index])
+      if (!hot_used.exists({write, hot_pages[bank][index]})) begin
+        page = hot_pages[bank][index];
+        hot_used[{write, page}] = 1'b1;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void hot_arrive(bit write, bit [31:0] page);
+    if (hot_expected.size() < 32)
+      hot_expected.push_back({write, page});
+    else
+      hot_dropped_expected++;
+  endfunction
+
+  // With threshold 1 the first count of each page and kind reports, so a new epoch starts when the pool runs out
+  task automatic hot_pick_pair(bit low_write, output bit [31:0] low, output bit [31:0] high);
+    if (!hot_pick(1'b0, low_write, low) || !hot_pick(1'b1, !low_write, high)) begin
+      epoch_now();
+      hot_used.delete();
+      void'(hot_pick(1'b0, low_write, low));
+      void'(hot_pick(1'b1, !low_write, high));
+    end
+  endtask
+
+  // One hit to each bank, admitted at one edge on the two channels, so both reports reach the queue at one edge
+  task automatic hot_pair(bit low_write);
+    bit [31:0] low;
+    bit [31:0] high;
+    int low_key;
+    int high_key;
+    int waited;
+    hot_pick_pair(low_write, low, high);
+    send(low_write, low, random_below(512));
+    send(!low_write, high, random_below(512));
+    waited = 0;
+    while (explicit_queue[0].size() > 0 || explicit_queue[1].size() > 0 || offer_busy[0] || offer_busy[1]) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail("hot-page pair not admitted");
+    end
+    low_key = last_key[low_write];
+    high_key = last_key[!low_write];
+    if (model.outstanding[low_key].admit_edge != model.outstanding[high_key].admit_edge)
+      fail("bench error: the two requests of a hot-page pair were admitted at different edges");
+    drain_requests();
+    cycles(4);
+    if (accept_edge_of[low_key] != accept_edge_of[high_key])
+      fail($sformatf("hits to pages %h and %h admitted at one edge left at %0d and %0d", low, high, accept_edge_of[low_key],
+                     accept_edge_of[high_key]));
+    hot_arrive(low_write, low);
+    hot_arrive(!low_write, high);
+  endtask
+
+  task automatic hot_single(bit bank, bit write);
+    bit [31:0] page;
+    int key;
+    if (!hot_pick(bank, write, page)) begin
+      epoch_now();
+      hot_used.delete();
+      void'(hot_pick(bank, write, page));
+    end
+    send_one(write, page, random_below(512), key);
+    drain_requests();
+    cycles(4);
+    hot_arrive(write, page);
+  endtask
+
+  task automatic hot_pop(string what);
+    bit [31:0] head;
+    bit [31:0] page;
+    bit [32:0] entry;
+    string kind;
+    string problem;
+    if (hot_expected.size() == 0)
+      fail("bench error: pop of an empty hot-page queue");
+    entry = hot_expected.pop_front();
+    reg_read(REG_HOT_HEAD, head);
+    if (head != {1'b1, entry[32], 24'd0, 6'(hot_expected.size() + 1)})
+      fail($sformatf("%s: HOT_HEAD reads %h, expected %h", what, head, {1'b1, entry[32], 24'd0, 6'(hot_expected.size() + 1)}));
+    kind = entry[32] ? "write" : "read";
+    reg_read(REG_HOT_POP, page);
+    if (page != entry[31:0])
+      fail($sformatf("%s: HOT_POP returned page %h, expected the %s report of page %h", what, page, kind, entry[31:0]));
+    problem = model.pop_report(entry[32], page);
+    if (problem != "")
+      fail(problem);
+  endtask
+
+  task automatic test_hot_pairs();
+    bit [31:0] dropped_start;
+    bit [31:0] dropped_now;
+
+    // Bank 0's pages stay in HBM. The model takes acceptances of one edge lane by lane, and lane 0 then
+    // comes first, as bank 0's report does in the queue.
+    for (int index = 0; index < 16; index++) begin
+      hot_pages[0].push_back(new_page(1'b0, DEVICE_HBM));
+      hot_pages[1].push_back(new_page(1'b1, chance(50) ? DEVICE_LINK : DEVICE_HBM));
+    end
+    for (int bank = 0; bank < 2; bank++)
+      foreach (hot_pages[bank][index])
+        send(1'b0, hot_pages[bank][index], 0);
+    quiesce();
+    drain_hot_queue();
+    hot_expected.delete();
+    hot_dropped_expected = 0;
+    reg_read(REG_HOT_DROPPED, dropped_start);
+    set_thresholds(8'd1, 8'd1);
+    epoch_now();
+    hot_used.delete();
+
+    // Fill with pairs
+    for (int index = 0; index < 16; index++)
+      hot_pair(1'(index % 2));
+
+    // The queue is full again after each pair, and its tail steps through every entry. The single report in
+    // between moves the tail to entries of the other parity.
+    for (int round = 0; round < 2; round++) begin
+      for (int index = 0; index < 16; index++) begin
+        hot_pop($sformatf("round %0d step %0d", round, index));
+        hot_pop($sformatf("round %0d step %0d", round, index));
+        hot_pair(1'(index % 2));
+      end
+      if (round == 0) begin
+        hot_pop("before the single report");
+        hot_single(1'b1, 1'b0);
+      end
+    end
+
+    // One place left
+    hot_pop("before the last place");
+    hot_pair(1'b0);
+    reg_read(REG_HOT_DROPPED, dropped_now);
+    if (hot_dropped_expected != 1)
+      fail("bench error: the last pair did not find one place left");
+    if (dropped_now - dropped_start != 1)
+      fail($sformatf("HOT_DROPPED stepped by %0d with one place left for two reports, expected 1", dropped_now - dropped_start));
+
+    while (hot_expected.size() > 0)
+      hot_pop("drain");
+    reg_expect(REG_HOT_HEAD, 32'd0, "HOT_HEAD after the pairs");
+    set_thresholds(8'h80, 8'h80);
+    hot_pages[0].delete();
+    hot_pages[1].delete();
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2009,6 +2166,12 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("review_reset_fill");
     test_review_reset_fill();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("hot_pairs");
+    test_hot_pairs();
     test_now = "";
   end
 
