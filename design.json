@@ -56,9 +56,9 @@
       "+test=ce_errors,axil,reset_axil",
       "+test=epoch_hot,reset_core,random +seed=2",
       "+test=random +seed=1",
-      "+test=review_stalled_lane",
+      "+test=review_stalled_lane,tracker_slots",
       "+test=review_post_race",
-      "+test=review_commit_order",
+      "+test=review_commit_order,tracker_full_lanes",
       "+test=review_install_counts",
       "+test=review_reset_move",
       "+test=review_reset_fill"

@@ -1903,6 +1903,229 @@ module amiens_rmu_tb;
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it, and
   // one process calling every test gives a C++ function that takes many minutes to compile.
   string test_now = "";
+  // Tracker slots
+  localparam int GRANT_DELAY = 9;
+  localparam int COMMIT_CYCLES = 13;
+
+  // Monitor edges trail the port edges by one, since the monitor samples the registers before they load
+  localparam int SEEN_AFTER = 1;
+
+  // Every slot serves each bank once, with the second round's new frame the complement of the first's
+  bit [23:0] first_frame[MIGRATIONS];
+
+  task automatic test_tracker_slots();
+    for (int round = 0; round < 2; round++)
+      tracker_slot_round(round);
+    tracker_commit_burst();
+  endtask
+
+  task automatic tracker_slot_round(int round);
+    bit [31:0] page[MIGRATIONS];
+    bit [31:0] neighbour[2];
+    bit [23:0] new_frame;
+    for (int bank = 0; bank < 2; bank++) begin
+      neighbour[bank] = new_page(1'(bank), DEVICE_HBM);
+      send(1'b0, neighbour[bank], 1);
+    end
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      page[slot] = new_page(1'((slot + round) % 2), 1'(random_below(2)));
+      send(1'b0, page[slot], 1);
+    end
+    quiesce();
+
+    // Post at line 510 and copy the last two lines
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      bit device;
+      longint number;
+      longint post_edge;
+      longint commit_edge;
+      migration move;
+      device = model.pages[page[slot]].table_device;
+      if (round == 0) begin
+        new_frame = fresh_frame(~device);
+        first_frame[slot] = new_frame;
+      end
+      else if (!frame_used.exists({~device, ~first_frame[slot]})) begin
+        new_frame = ~first_frame[slot];
+        frame_used[{~device, new_frame}] = 1'b1;
+      end
+      else
+        new_frame = fresh_frame(~device);
+      ce_issue(OP_POST, slot, page[slot], device, model.pages[page[slot]].table_frame, ~device, new_frame, LINES - 2, number);
+      post_edge = edge_count;
+      ce_wait(number, STATUS_ACK, $sformatf("post of slot %0d at line 510", slot));
+      tracker_hit(1'b0, page[slot], random_below(LINES - 2), $sformatf("read of a copied line, slot %0d", slot));
+      tracker_hit(1'b1, page[slot], LINES - 2, $sformatf("write to the progress line before its line request, slot %0d", slot));
+      tracker_line(slot, page[slot], LINES - 2, neighbour[page_bank(page[slot])]);
+      tracker_line(slot, page[slot], LINES - 1, neighbour[page_bank(page[slot])]);
+
+      // Commit alone, an odd or even number of cycles after the post
+      move = model.slot_move(slot);
+      if ((edge_count + 2 - post_edge) % 2 != (slot + round) % 2)
+        cycles(1);
+      ce_issue(OP_COMMIT, slot, 0, 0, 0, 0, 0, 0, number);
+      commit_edge = edge_count;
+      if ((commit_edge - post_edge) % 2 != (slot + round) % 2)
+        fail($sformatf("bench error: commit of slot %0d taken %0d cycles after its post", slot, commit_edge - post_edge));
+      ce_wait(number, STATUS_COMMIT_DONE, $sformatf("commit of slot %0d", slot));
+      if (move.commit_done_edge - SEEN_AFTER - commit_edge != COMMIT_CYCLES)
+        fail($sformatf("commit done of slot %0d presented %0d cycles after the commit (taken %0d cycles after the post), expected %0d",
+                       slot, move.commit_done_edge - SEEN_AFTER - commit_edge, commit_edge - post_edge, COMMIT_CYCLES));
+      tracker_hit(1'b0, page[slot], random_below(LINES), $sformatf("read after commit done, slot %0d", slot));
+    end
+  endtask
+
+  // Twelve commits back to back, so that six in each bank wait for their in-place updates
+  task automatic tracker_commit_burst();
+    bit [31:0] page[MIGRATIONS];
+    longint number[MIGRATIONS];
+    int slots[$];
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      page[slot] = new_page(1'(slot % 2), 1'(random_below(2)));
+      send(1'b0, page[slot], 1);
+    end
+    quiesce();
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      bit device;
+      device = model.pages[page[slot]].table_device;
+      ce_issue(OP_POST, slot, page[slot], device, model.pages[page[slot]].table_frame, ~device, fresh_frame(~device), LINES - 1,
+               number[slot]);
+      slots.push_back(slot);
+    end
+    for (int slot = 0; slot < MIGRATIONS; slot++)
+      ce_wait(number[slot], STATUS_ACK, $sformatf("post of slot %0d at line 511", slot));
+    copy_lines(slots, LINES - 1, LINES - 1);
+    for (int slot = 0; slot < MIGRATIONS; slot++)
+      ce_issue(OP_COMMIT, slot, 0, 0, 0, 0, 0, 0, number[slot]);
+    for (int slot = 0; slot < MIGRATIONS; slot++)
+      ce_wait(number[slot], STATUS_COMMIT_DONE, $sformatf("commit of slot %0d, one of twelve back to back", slot));
+    for (int slot = 0; slot < MIGRATIONS; slot++)
+      tracker_hit(1'b0, page[slot], random_below(LINES), $sformatf("read after commit done, slot %0d", slot));
+    reg_expect(REG_SLOT_BUSY, 32'd0, "SLOT_BUSY after the commits");
+  endtask
+
+  // One request, alone in the block, to a cached page. It must leave as an uncontended hit.
+  task automatic tracker_hit(bit write, bit [31:0] page, int line, string what);
+    int key;
+    longint admitted;
+    int waited;
+    send_one(write, page, line, key);
+    admitted = model.outstanding[key].admit_edge;
+    waited = 0;
+    while (model.is_outstanding(write, key[7:0])) begin
+      cycles(1);
+      waited++;
+      if (waited > 60)
+        fail($sformatf("%s (line %0d of page %h) not accepted %0d cycles after admission", what, line, page, waited));
+    end
+    if (accept_edge_of[key] - admitted != 7)
+      fail($sformatf("%s (line %0d of page %h) took %0d cycles, expected 7", what, line, page, accept_edge_of[key] - admitted));
+  endtask
+
+  // Line request with a write held behind it. While the write is held, a stream of hits to another page of
+  // the bank must pass as if the bank were idle.
+  task automatic tracker_line(int slot, bit [31:0] page, int line, bit [31:0] neighbour);
+    longint request;
+    longint request_edge;
+    longint number;
+    int held_key;
+    int waited;
+    migration move;
+    ce_issue(OP_LINE_REQUEST, slot, 0, 0, 0, 0, 0, line, request);
+    request_edge = edge_count;
+    cycles(1);
+    send_one(1'b1, page, line, held_key);
+    ce_wait(request, STATUS_GRANT, $sformatf("line request %0d of slot %0d", line, slot));
+    move = model.slot_move(slot);
+    if (move.grant_edge[line] - SEEN_AFTER - request_edge != GRANT_DELAY)
+      fail($sformatf("grant of line %0d of slot %0d presented %0d cycles after the line request, expected %0d", line, slot,
+                     move.grant_edge[line] - SEEN_AFTER - request_edge, GRANT_DELAY));
+
+    // Hits while the write is held
+    window_start = edge_count;
+    window_end = -1;
+    window_accepts = 0;
+    window_latency_max = 0;
+    for (int index = 0; index < 16; index++)
+      send(1'b0, neighbour, random_below(LINES));
+    waited = 0;
+    while (window_accepts < 16) begin
+      cycles(1);
+      waited++;
+      if (waited > 200)
+        fail($sformatf("%0d of 16 hits to page %h accepted while slot %0d holds a write", window_accepts, neighbour, slot));
+    end
+    if (window_latency_max != 7)
+      fail($sformatf("hits to page %h took up to %0d cycles while slot %0d holds a write to line %0d, expected 7", neighbour,
+                     window_latency_max, slot, line));
+    window_start = -1;
+    window_accepts = 0;
+    window_latency_max = 0;
+    if (!model.is_outstanding(1'b1, held_key[7:0]))
+      fail($sformatf("write to granted line %0d of slot %0d was not held", line, slot));
+
+    ce_issue(OP_LINE_DONE, slot, 0, 0, 0, 0, 0, line, number);
+    ce_wait(number, STATUS_ACK, $sformatf("line done %0d of slot %0d", line, slot));
+    drain_requests(200);
+    expect_frame(held_key, move.new_device, move.new_frame, $sformatf("held write to line %0d of slot %0d", line, slot));
+  endtask
+
+  // Post snapshot of one lane at a time. Five reads of another page fill the lane at the post and leave one at
+  // a time, and the grant waits for the last of them.
+  task automatic test_tracker_full_lanes();
+    bit [31:0] filler[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = new_page(lane[0], lane[1]);
+      send(1'b0, filler[lane], 1);
+    end
+    quiesce();
+    for (int slot = 0; slot < MIGRATIONS; slot++)
+      for (int step = 0; step < 4; step++)
+        tracker_full_lane(slot, (slot + step) % 4, filler[(slot + step) % 4]);
+  endtask
+
+  task automatic tracker_full_lane(int slot, int lane, bit [31:0] filler);
+    bit [31:0] page;
+    bit device;
+    int keys[$];
+    longint number;
+    longint request;
+    migration move;
+    device = 1'(random_below(2));
+    page = new_page(1'(random_below(2)), device);
+    ready_mode[lane] = 2;
+    for (int index = 0; index < 5; index++)
+      send(1'b0, filler, random_below(LINES));
+    cycles(30);
+    foreach (model.outstanding[key])
+      keys.push_back(key);
+    if (keys.size() != 5)
+      fail($sformatf("bench error: %0d reads in stalled lane %0d", keys.size(), lane));
+    ce_issue(OP_POST, slot, page, device, model.pages[page].table_frame, ~device, fresh_frame(~device), LINES - 1, number);
+    ce_issue(OP_LINE_REQUEST, slot, 0, 0, 0, 0, 0, LINES - 1, request);
+    ce_wait(number, STATUS_ACK, $sformatf("post of slot %0d with lane %0d full", slot, lane));
+
+    // Reads leave one at a time
+    for (int left = 5; left > 0; left--) begin
+      cycles(25);
+      if (model.answer.exists(request))
+        fail($sformatf("line 511 of slot %0d granted while %0d of the reads waiting in lane %0d at the post still wait", slot,
+                       left, lane));
+      ready_budget[lane] = 1;
+      ready_mode[lane] = 3;
+    end
+    ce_wait(request, STATUS_GRANT, $sformatf("line request 511 of slot %0d", slot));
+    ready_mode[lane] = 0;
+    move = model.slot_move(slot);
+    foreach (keys[index])
+      if (accept_edge_of[keys[index]] >= move.grant_edge[LINES - 1])
+        fail($sformatf("read waiting in lane %0d at the post accepted at %0d, grant of slot %0d seen at %0d", lane,
+                       accept_edge_of[keys[index]], slot, move.grant_edge[LINES - 1]));
+    ce_issue(OP_LINE_DONE, slot, 0, 0, 0, 0, 0, LINES - 1, number);
+    ce_wait(number, STATUS_ACK, $sformatf("line done 511 of slot %0d", slot));
+    commit(slot);
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2009,6 +2232,18 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("review_reset_fill");
     test_review_reset_fill();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("tracker_slots");
+    test_tracker_slots();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("tracker_full_lanes");
+    test_tracker_full_lanes();
     test_now = "";
   end
 
