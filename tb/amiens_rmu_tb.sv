@@ -1956,8 +1956,8 @@ module amiens_rmu_tb;
       ce_wait(number, STATUS_ACK, $sformatf("post of slot %0d at line 510", slot));
       tracker_hit(1'b0, page[slot], random_below(LINES - 2), $sformatf("read of a copied line, slot %0d", slot));
       tracker_hit(1'b1, page[slot], LINES - 2, $sformatf("write to the progress line before its line request, slot %0d", slot));
-      tracker_line(slot, page[slot], LINES - 2, neighbour[page_bank(page[slot])]);
-      tracker_line(slot, page[slot], LINES - 1, neighbour[page_bank(page[slot])]);
+      tracker_line(slot, page[slot], LINES - 2, neighbour[page_bank(page[slot])], 1'b0);
+      tracker_line(slot, page[slot], LINES - 1, neighbour[page_bank(page[slot])], 1'b1);
 
       // Commit alone, an odd or even number of cycles after the post
       move = model.slot_move(slot);
@@ -2022,22 +2022,44 @@ module amiens_rmu_tb;
       fail($sformatf("%s (line %0d of page %h) took %0d cycles, expected 7", what, line, page, accept_edge_of[key] - admitted));
   endtask
 
-  // Line request with a write held behind it. While the write is held, a stream of hits to another page of
-  // the bank must pass as if the bank were idle.
-  task automatic tracker_line(int slot, bit [31:0] page, int line, bit [31:0] neighbour);
+  // Line request with a write held behind it. With older set, a read of the line first waits at the old frame
+  // in a stalled lane, and the grant must wait until it is accepted.
+  task automatic tracker_line(int slot, bit [31:0] page, int line, bit [31:0] neighbour, bit older);
     longint request;
     longint request_edge;
     longint number;
     int held_key;
+    int older_key;
+    int lane;
     int waited;
     migration move;
+    move = model.slot_move(slot);
+    lane = {move.old_device, page_bank(page)};
+    if (older) begin
+      ready_mode[lane] = 2;
+      send_one(1'b0, page, line, older_key);
+      cycles(20);
+    end
     ce_issue(OP_LINE_REQUEST, slot, 0, 0, 0, 0, 0, line, request);
     request_edge = edge_count;
     cycles(1);
     send_one(1'b1, page, line, held_key);
+    if (older) begin
+      cycles(40);
+      if (model.answer.exists(request))
+        fail($sformatf("line %0d of slot %0d granted while a read sent to the old frame before the line request waits in lane %0d",
+                       line, slot, lane));
+      ready_mode[lane] = 0;
+    end
     ce_wait(request, STATUS_GRANT, $sformatf("line request %0d of slot %0d", line, slot));
-    move = model.slot_move(slot);
-    if (move.grant_edge[line] - SEEN_AFTER - request_edge != GRANT_DELAY)
+    if (older) begin
+      expect_frame(older_key, move.old_device, move.old_frame,
+                   $sformatf("read of line %0d of slot %0d before its line request", line, slot));
+      if (accept_edge_of[older_key] >= move.grant_edge[line])
+        fail($sformatf("read of line %0d of slot %0d accepted at %0d, grant seen at %0d", line, slot, accept_edge_of[older_key],
+                       move.grant_edge[line]));
+    end
+    else if (move.grant_edge[line] - SEEN_AFTER - request_edge != GRANT_DELAY)
       fail($sformatf("grant of line %0d of slot %0d presented %0d cycles after the line request, expected %0d", line, slot,
                      move.grant_edge[line] - SEEN_AFTER - request_edge, GRANT_DELAY));
 
