@@ -57,8 +57,8 @@
       "+test=epoch_hot,reset_core,random +seed=2",
       "+test=random +seed=1",
       "+test=review_stalled_lane,counter_sweep,hot_pairs",
-      "+test=review_post_race",
-      "+test=review_commit_order",
+      "+test=review_post_race,tracker_slots",
+      "+test=review_commit_order,tracker_full_lanes",
       "+test=review_install_counts",
       "+test=review_reset_move",
       "+test=review_reset_fill,fill_reset_ids,counter_way_address"
