@@ -60,7 +60,7 @@
       "+test=review_post_race",
       "+test=review_commit_order",
       "+test=review_install_counts",
-      "+test=review_reset_move",
+      "+test=review_reset_move,queue_reset_burst",
       "+test=review_reset_fill"
     ]
   },

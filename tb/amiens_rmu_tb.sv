@@ -1903,6 +1903,207 @@ module amiens_rmu_tb;
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it, and
   // one process calling every test gives a C++ function that takes many minutes to compile.
   string test_now = "";
+
+  // Queues and resets
+  task automatic test_queue_reset_burst();
+    auto_resume = 1'b0;
+    set_thresholds(8'h80, 8'h80);
+    set_count_enable(1'b1);
+    make_pool(6, 50);
+    warm_pool();
+    for (int round = 0; round < 4; round++)
+      queue_core_reset_case(1'(round % 2), 2 * round);
+    queue_register_reset_case(1'b0);
+    queue_register_reset_case(1'b1);
+  endtask
+
+  function automatic bit queue_fills_waiting(bit [31:0] pages[$]);
+    foreach (pages[index])
+      if (!model.fill_waiting(pages[index]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A core reset lands while fill installs and an in-place update wait in one bank, with traffic in the
+  // other. After it the cache is empty, so every one of those pages misses once more, and the page whose
+  // commit was cut short goes to its new frame. A fill response and a copy-engine command offered through
+  // the reset are taken at the first edge that the specification allows.
+  task automatic queue_core_reset_case(bit bank, int offset);
+    localparam int INIT_CYCLES = 257;
+    bit [31:0] moved;
+    bit [31:0] late;
+    bit [31:0] burst[$];
+    bit [23:0] new_frame;
+    int sets[2];
+    int slots[$];
+    int slot;
+    int key;
+    int fills;
+    int waited;
+    longint number;
+    longint fill_edge;
+    longint command_edge;
+
+    // Two fresh sets, the moved page cached in the first
+    for (int index = 0; index < 2; index++)
+      do
+        sets[index] = random_below(256);
+      while (set_use.exists({bank, 8'(sets[index])}) || (index == 1 && sets[1] == sets[0]));
+    moved = new_page(bank, DEVICE_HBM, sets[0]);
+    send(1'b0, moved, 2);
+    quiesce();
+
+    // Move with only its commit left
+    do
+      slot = random_below(MIGRATIONS);
+    while (model.slot_busy_bit(slot));
+    new_frame = fresh_frame(DEVICE_LINK);
+    ce_issue(OP_POST, slot, moved, DEVICE_HBM, model.pages[moved].table_frame, DEVICE_LINK, new_frame, LINES - 1, number);
+    ce_wait(number, STATUS_ACK, "post from the last line");
+    slots.push_back(slot);
+    copy_lines(slots, LINES - 1, LINES - 1);
+
+    // Fills held, then answered back to back
+    for (int index = 0; index < 6; index++)
+      burst.push_back(new_page(bank, 1'(random_below(2)), sets[index / 3]));
+    late = new_page(bank, DEVICE_HBM);
+    fill_hold = burst;
+    fill_hold.push_back(late);
+    foreach (burst[index])
+      send(1'b0, burst[index], random_below(512));
+    send(1'b0, late, 7);
+    single_bank = !bank;
+    generate_percent[0] = 60;
+    generate_percent[1] = 60;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    waited = 0;
+    while (!queue_fills_waiting(burst) || !model.fill_waiting(late)) begin
+      cycles(1);
+      waited++;
+      if (waited > 300)
+        fail("bench error: fills of the burst not requested");
+    end
+    fill_hold.delete();
+    fill_hold.push_back(late);
+    ce_issue(OP_COMMIT, slot, 0, 0, 0, 0, 0, 0, number);
+    cycles(offset);
+    core_reset(12 + random_below(6));
+
+    // First accesses after the reset
+    stale_send = 1;
+    fork
+      begin
+        waited = 0;
+        while (model.fill_dropped == 0) begin
+          cycles(1);
+          waited++;
+          if (waited > 100)
+            fail("no fill response taken after the core reset");
+        end
+        fill_edge = edge_count;
+      end
+      begin
+        ce_issue(OP_LINE_REQUEST, slot, 0, 0, 0, 0, 0, LINES - 1, number);
+        command_edge = edge_count;
+      end
+    join
+    if (fill_edge != core_reset_r1 + 4)
+      fail($sformatf("first fill response after the core reset taken at %0d, expected R5 = %0d", fill_edge, core_reset_r1 + 4));
+    if (command_edge != core_reset_r1 + 4 + INIT_CYCLES + 1)
+      fail($sformatf("first copy-engine command after the core reset taken at %0d, expected R5 + INIT_CYCLES + 1 = %0d",
+                     command_edge, core_reset_r1 + 4 + INIT_CYCLES + 1));
+    ce_wait(number, STATUS_ERROR, "line request from before the core reset");
+    stale_send = 0;
+    stale_jobs.delete();
+    fill_hold.delete();
+    software_resume();
+    cycles(100);
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+    drain_requests();
+
+    // Each page fetched again
+    burst.push_back(late);
+    burst.push_back(moved);
+    foreach (burst[index]) begin
+      fills = fills_for(burst[index]);
+      send_one(1'b0, burst[index], random_below(512), key);
+      drain_requests();
+      if (fills_for(burst[index]) != fills + 1)
+        fail($sformatf("page %h of bank %0d was sent without a fill after the core reset", burst[index], bank));
+    end
+    expect_frame(key, DEVICE_LINK, new_frame, "read of the page whose commit the core reset cut short");
+    reg_expect(REG_CE_ERRORS, 32'd1, "CE_ERRORS after the core reset");
+    reg_expect(REG_FILL_DROPPED, 32'(model.fill_dropped), "FILL_DROPPED after the core reset");
+    reg_expect(REG_SLOT_BUSY, 32'd0, "SLOT_BUSY after the core reset");
+    single_bank = -1;
+  endtask
+
+  // A read or write offered during a register reset is taken at B5, the first edge after it. A read is
+  // answered from B6 with the reset value.
+  task automatic queue_register_reset_case(bit write);
+    bit [31:0] data;
+    longint first_high;
+    longint address_edge;
+    set_irq_enable(4'b0101);
+    generate_percent[0] = 50;
+    generate_percent[1] = 50;
+    generate_on[0] = 1'b1;
+    generate_on[1] = 1'b1;
+    first_high = -1;
+    address_edge = -1;
+    fork
+      begin
+        register_reset(5 + random_below(6));
+        @(posedge axil_aclk);
+        @(negedge clk);
+        first_high = edge_count;
+      end
+      begin
+        wait (axil_aresetn == 1'b0);
+        repeat (5) @(posedge axil_aclk);
+        @(negedge clk);
+        if (write)
+          axil_write(REG_IRQ_ENABLE, 32'h0000_000A, 4'hF, 0, 0);
+        else
+          axil_read(REG_IRQ_ENABLE, 0, data);
+      end
+      begin
+        wait (axil_aresetn == 1'b0);
+        while (!(axil_active && axil_address_done))
+          cycles(1);
+        address_edge = edge_count;
+      end
+    join
+    if (address_edge != first_high + 8)
+      fail($sformatf("%s address offered in the register reset taken at %0d, expected B5 = %0d", write ? "AW" : "AR",
+                     address_edge, first_high + 8));
+    if (write) begin
+      if (axil_data_edge != first_high + 8)
+        fail($sformatf("W offered in the register reset taken at %0d, expected B5 = %0d", axil_data_edge, first_high + 8));
+      reg_irq_enable = 4'hA;
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_000A, "IRQ_ENABLE written in the first cycle after the register reset");
+    end
+    else begin
+      if (axil_read_edge < first_high + 10)
+        fail($sformatf("read response taken at %0d, before B6 = %0d", axil_read_edge, first_high + 10));
+      if (data != 32'd0)
+        fail($sformatf("IRQ_ENABLE reads %h in the first access after the register reset", data));
+    end
+    cycles(100);
+    generate_on[0] = 1'b0;
+    generate_on[1] = 1'b0;
+    quiesce();
+    set_epoch_length(32'd0);
+    model.read_threshold = 8'h80;
+    model.write_threshold = 8'h80;
+    model.count_enable = 1'b1;
+    set_irq_enable(4'h0);
+    clear_irq(4'hF);
+    check_registers();
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2009,6 +2210,12 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("review_reset_fill");
     test_review_reset_fill();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("queue_reset_burst");
+    test_queue_reset_burst();
     test_now = "";
   end
 
