@@ -60,7 +60,7 @@
       "+test=review_post_race,tracker_slots",
       "+test=review_commit_order,tracker_full_lanes",
       "+test=review_install_counts",
-      "+test=review_reset_move",
+      "+test=review_reset_move,queue_reset_burst",
       "+test=review_reset_fill,fill_reset_ids,counter_way_address"
     ]
   },
