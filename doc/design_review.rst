@@ -509,3 +509,92 @@ closed. None changed the RTL.
      - Clock nets keep their wires in the session; one that blocks a new
        cell would come back as a marker and be routed in the next pass.
      - sign-off slack at FF before and after (runs/closure_route.rst)
+
+Found after release
+-------------------
+
+One fault was found after release 1.0, when the sign-off mutant check was run
+at other draws than its default. It was in the testbench, and neither the RTL
+nor the layout changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - At draw 11 every run failed with no mutant on, at the check that
+       the L2 readys rise ``RESUME_CYCLES`` after the ``L2_RESUME`` write
+       (``l2 readys (rd 0 wr 0) not high at 287, L2_RESUME taken at 283``).
+       The bench's ``clk`` and ``axil_aclk`` monitors run in one time step,
+       and only the ``clk`` monitor counted the edge. The instrumented
+       netlist of draw 11 made the simulator run the ``axil_aclk`` monitor
+       first at every shared edge (at all 136 before the failure, and at
+       none of the first 399 at the default draw), so the register side recorded the
+       write at edge 283 when the design took it at 284. The design's ports
+       were the same edge by edge in both netlists, and its readys rose at
+       288 as the interface states.
+     - major (testbench)
+     - Whichever monitor runs first counts the edge and the reset edges.
+       The ``clk`` monitor treats a resume as taken from the next edge, the
+       interrupt check takes core activity from the last falling edge, the
+       AXI4-Lite master draws from its own random stream, and tasks that
+       wake at a rising edge draw nothing there.
+     - all twelve runs pass on the RTL and on the instrumented netlists of
+       draws 0 and 11, with every port identical edge by edge in all three
+       (runs/mutant_draws.rst)
+
+The design's crossings between ``clk`` and ``axil_clk`` all launch on an
+edge that the two clocks share and are captured at the other clock's next
+edge, which is how static timing times them and how the simulator runs
+them, because every flop of both clocks samples before any of them
+changes. The fault was in how the bench numbered the edges at which it
+saw a register access, so it touched every check that compares an
+``axil_aclk``-side edge number with the core's. The table gives each
+crossing and the checks that time it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Crossing
+     - Checked by
+     - Edge numbers from the ``axil_aclk`` side
+   * - ``L2_RESUME`` toggle to the L2 readys
+     - the ``clk`` monitor at every resume, in every run; the early-resume
+       window in ``review_reset_fill``
+     - the write's edge, compared with the readys' edge (exact)
+   * - ``EPOCH_NOW`` toggle to the epoch boundary
+     - ``epoch_hot`` (a boundary inside a stream at nine offsets, and the
+       DR-5 report at the threshold of the new epoch)
+     - the write's edge, as the boundary of a window
+   * - ``HOT_POP`` toggle, hot-queue head and occupancy
+     - ``epoch_hot`` (pops in arrival order, ``HOT_HEAD`` between pops,
+       full queue), ``hot_pairs`` (two reports at one edge, the tail at
+       every entry)
+     - none, values only
+   * - ``COUNTER_QUERY`` toggle and the result
+     - every counter read-back (``epoch_hot``, ``review_install_counts``,
+       ``counter_sweep``, ``counter_way_address``)
+     - none, values only
+   * - settings (``CTRL``, thresholds, ``EPOCH_LENGTH``)
+     - reports at exactly the threshold (``epoch_hot``), automatic
+       boundaries with ``EPOCH_LENGTH`` 5
+     - the reads' edges, as a count of cycles
+   * - core events to ``IRQ_STATUS`` and ``axil_irq``
+     - the interrupt level at every ``axil_aclk`` edge once settled, and
+       ``check_irq`` reads
+     - the settling edge
+   * - status and counters read over AXI4-Lite
+     - ``check_registers`` and ``check_statistics`` in every test
+     - none, values only
+   * - the divided clock itself and each reset alone
+     - the ``axil_aclk`` monitor (first edge at R6, none after E5, every
+       second edge), ``reset_core``, ``reset_axil``, ``queue_reset_burst``
+       (the first transfers after each reset alone in mid-traffic, at R5
+       and B5)
+     - every edge (exact)

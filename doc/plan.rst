@@ -777,7 +777,40 @@ capacitance goes up by 10% on M2 to M5 in both the estimation values
 Status
 ------
 
-Apart from the cell counts under Size, every figure on this page is derived
-by hand from the port list, the LEF abstracts and the Liberty views. The
-floorplan stage and its check, placed timing and the IR analysis will replace
-these figures with measured ones.
+The figures above were derived by hand before layout. Release 1.0 measured
+them on the frozen block, built by make from one commit's files and signed
+off by ``signoff run --release`` (runs/signoff_release.rst), and on its
+kit-update ECO (runs/eco_release.rst). Figures through an SRAM rest on the
+macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Derived here
+     - Measured at release 1.0
+   * - hit latency, throughput
+     - 7 cycles, 2 requests a cycle
+     - 7 cycles and 2.0 in the workload run
+   * - synthesized cells
+     - about 63,000
+     - 62,290, and 69,674 placed after the clock tree and hold repair
+   * - die and starting utilization
+     - 354.186 x 88.560 um, 53%
+     - the same die, 52.90%, and 59.6% after routing
+   * - setup slack at SS, func
+     - 40 ps kept at freeze
+     - +16.4 ps, so the aim was not reached
+   * - cost of the kit update at SS
+     - about 13 ps on the longest wire
+     - 31.8 ps on the worst path, closed by the ECO to +15.4 ps
+   * - IR drop, VDD and VSS
+     - within 18.9 mV each
+     - 11.6 mV (1.66%) and 10.6 mV (1.52%)
+   * - port budgets
+     - inside parts in the table above
+     - every port met at every corner in both modes
+   * - power, func
+     - 40 mW of macros at full load
+     - 101.9 mW in total, 80.3 mW of it the SRAMs' figures
