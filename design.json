@@ -51,7 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=miss_fill,egress_stall,commit_count",
+      "+test=miss_fill,egress_stall,commit_count,bank_commit_count",
       "+test=migration",
       "+test=ce_errors,axil,reset_axil",
       "+test=epoch_hot,reset_core,random +seed=2",

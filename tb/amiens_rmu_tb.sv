@@ -2696,6 +2696,38 @@ module amiens_rmu_tb;
     check_registers();
   endtask
 
+  // Bank 1 counts around an in-place update
+  // Reads and writes to one page of bank 1 stream through its commit, so that some reach Steer while the
+  // update's way write sits in the Issue register. The update keeps the entry, so each of them is counted.
+  task automatic test_bank_commit_count();
+    bit [31:0] page;
+    int slots[$];
+    longint number;
+    make_pool(4, 0);
+    warm_pool();
+    set_thresholds(8'd0, 8'd0);
+    page = new_page(1'b1, DEVICE_HBM);
+    send(1'b0, page, 1);
+    quiesce();
+
+    ce_issue(OP_POST, 0, page, model.pages[page].table_device, model.pages[page].table_frame,
+             DEVICE_LINK, fresh_frame(DEVICE_LINK), LINES - 1, number);
+    ce_wait(number, STATUS_ACK, $sformatf("post of page %h at its last line", page));
+    slots.push_back(0);
+    copy_lines(slots, LINES - 1, LINES - 1);
+    epoch_now();
+
+    ce_issue(OP_COMMIT, 0, 0, 0, 0, 0, 0, 0, number);
+    for (int index = 0; index < 40; index++) begin
+      send(1'b0, page, random_below(512));
+      send(1'b1, page, random_below(512));
+    end
+    ce_wait(number, STATUS_COMMIT_DONE, "commit with reads and writes streaming past");
+    quiesce();
+    expect_counter(page, 1'b0, "reads around the in-place update in bank 1");
+    expect_counter(page, 1'b1, "writes around the in-place update in bank 1");
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2844,6 +2876,12 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("queue_reset_burst");
     test_queue_reset_burst();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("bank_commit_count");
+    test_bank_commit_count();
     test_now = "";
   end
 
