@@ -53,12 +53,12 @@
       "+test=workload",
       "+test=miss_fill,egress_stall,commit_count",
       "+test=migration",
-      "+test=ce_errors,axil,reset_axil",
+      "+test=ce_errors,axil,reset_axil,slot_response_backlog",
       "+test=epoch_hot,reset_core,random +seed=2",
       "+test=random +seed=1",
       "+test=review_stalled_lane,counter_sweep,hot_pairs",
       "+test=review_post_race,tracker_slots",
-      "+test=review_commit_order,tracker_full_lanes",
+      "+test=review_commit_order,tracker_full_lanes,slot_older_phases,slot_lane_traffic",
       "+test=review_install_counts",
       "+test=review_reset_move,queue_reset_burst",
       "+test=review_reset_fill,fill_reset_ids,counter_way_address"

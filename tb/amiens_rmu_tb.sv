@@ -2696,6 +2696,132 @@ module amiens_rmu_tb;
     check_registers();
   endtask
 
+  // Tracker credits and phases
+
+  // Commands with ce_rsp_ready low. Twelve errors are offered, the block takes what it can answer, and
+  // every taken command must still get its own error in order once the responses drain.
+  task automatic test_slot_response_backlog();
+    longint numbers[$];
+    int refused;
+    quiesce();
+    ce_rsp_ready_percent = 0;
+    cycles(4);
+    refused = -1;
+    for (int index = 0; index < 12 && refused < 0; index++) begin
+      int waited;
+      ce_op = 2'(1 + index % 3);
+      ce_slot = 5'(MIGRATIONS + index);
+      ce_page = random_word();
+      ce_line = 9'(37 * index + 5);
+      ce_busy = 1'b1;
+      waited = 0;
+      while (ce_busy && waited < 40) begin
+        cycles(1);
+        waited++;
+      end
+      if (ce_busy)
+        refused = index;
+      else begin
+        numbers.push_back(ce_last_number);
+        issued_between_resets[ce_last_number] = core_resets;
+      end
+    end
+
+    // Release and drain
+    ce_rsp_ready_percent = 100;
+    if (refused >= 0) begin
+      int waited;
+      waited = 0;
+      while (ce_busy) begin
+        cycles(1);
+        waited++;
+        if (waited > 200)
+          fail("ce_cmd_ready stayed low after ce_rsp_ready rose");
+      end
+      numbers.push_back(ce_last_number);
+      issued_between_resets[ce_last_number] = core_resets;
+    end
+    foreach (numbers[index])
+      ce_wait(numbers[index], STATUS_ERROR, $sformatf("command %0d of %0d offered with ce_rsp_ready low", index + 1,
+                                                     numbers.size()), 200);
+    reg_expect(REG_SLOT_BUSY, 32'd0, "SLOT_BUSY after the backlog");
+  endtask
+
+  // A read waits at the old frame in a stalled lane before each of three line requests, so the older phase
+  // is 0, then 1, then 0 again when the grant is decided.
+  task automatic test_slot_older_phases();
+    bit [31:0] page[MIGRATIONS];
+    bit [31:0] neighbour[2];
+    for (int bank = 0; bank < 2; bank++) begin
+      neighbour[bank] = new_page(1'(bank), DEVICE_HBM);
+      send(1'b0, neighbour[bank], 1);
+    end
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      page[slot] = new_page(1'(slot % 2), 1'(random_below(2)));
+      send(1'b0, page[slot], 1);
+    end
+    quiesce();
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      bit device;
+      longint number;
+      device = model.pages[page[slot]].table_device;
+      ce_issue(OP_POST, slot, page[slot], device, model.pages[page[slot]].table_frame, ~device, fresh_frame(~device), LINES - 3,
+               number);
+      ce_wait(number, STATUS_ACK, $sformatf("post of slot %0d at line 509", slot));
+      for (int line = LINES - 3; line < LINES; line++)
+        tracker_line(slot, page[slot], line, neighbour[page_bank(page[slot])], 1'b1);
+      commit(slot);
+      tracker_hit(1'b0, page[slot], random_below(LINES), $sformatf("read after commit done, slot %0d", slot));
+    end
+  endtask
+
+  // Reads of another page wait in a stalled lane from after the post's ack until after the grant. They are
+  // not in the post snapshot and not counted by the slot, so the grant still comes GRANT_DELAY after the line
+  // request.
+  task automatic test_slot_lane_traffic();
+    bit [31:0] filler[4];
+    for (int lane = 0; lane < 4; lane++) begin
+      filler[lane] = new_page(lane[0], lane[1]);
+      send(1'b0, filler[lane], 1);
+    end
+    quiesce();
+    for (int slot = 0; slot < MIGRATIONS; slot++) begin
+      bit [31:0] page;
+      bit device;
+      int lane;
+      longint number;
+      longint request;
+      longint request_edge;
+      migration move;
+      lane = (slot + slot / 4) % 4;
+      device = 1'(random_below(2));
+      page = new_page(1'(random_below(2)), device);
+      ce_issue(OP_POST, slot, page, device, model.pages[page].table_frame, ~device, fresh_frame(~device), LINES - 1, number);
+      ce_wait(number, STATUS_ACK, $sformatf("post of slot %0d at line 511", slot));
+      ready_mode[lane] = 2;
+      for (int index = 0; index < 3; index++)
+        send(1'b0, filler[lane], random_below(LINES));
+      cycles(20);
+      if (model.outstanding_count() != 3)
+        fail($sformatf("bench error: %0d reads in stalled lane %0d", model.outstanding_count(), lane));
+      ce_issue(OP_LINE_REQUEST, slot, 0, 0, 0, 0, 0, LINES - 1, request);
+      request_edge = edge_count;
+      cycles(GRANT_DELAY + 10);
+      if (!model.answer.exists(request))
+        fail($sformatf("line 511 of slot %0d not granted %0d cycles after its line request, with reads of another page in lane %0d",
+                       slot, GRANT_DELAY + 10, lane));
+      move = model.slot_move(slot);
+      if (move.grant_edge[LINES - 1] - SEEN_AFTER - request_edge != GRANT_DELAY)
+        fail($sformatf("grant of line 511 of slot %0d presented %0d cycles after the line request, expected %0d", slot,
+                       move.grant_edge[LINES - 1] - SEEN_AFTER - request_edge, GRANT_DELAY));
+      ready_mode[lane] = 0;
+      ce_issue(OP_LINE_DONE, slot, 0, 0, 0, 0, 0, LINES - 1, number);
+      ce_wait(number, STATUS_ACK, $sformatf("line done 511 of slot %0d", slot));
+      commit(slot);
+      drain_requests(200);
+    end
+  endtask
+
   bit test_taken = 1'b0;
 
   task automatic take_turn(string name);
@@ -2844,6 +2970,24 @@ module amiens_rmu_tb;
   initial forever begin
     take_turn("queue_reset_burst");
     test_queue_reset_burst();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("slot_response_backlog");
+    test_slot_response_backlog();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("slot_older_phases");
+    test_slot_older_phases();
+    test_now = "";
+  end
+
+  initial forever begin
+    take_turn("slot_lane_traffic");
+    test_slot_lane_traffic();
     test_now = "";
   end
 
