@@ -513,9 +513,9 @@ closed. None changed the RTL.
 Found after release
 -------------------
 
-One fault was found after release 1.0, when the sign-off mutant check was run
-at other draws than its default. It was in the testbench, and neither the RTL
-nor the layout changed.
+Two findings came after release 1.0, when the sign-off mutant check was run
+at other draws than its default. One was in the testbench, and the other is
+logic that serves no function. Neither changed the RTL or the layout.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +547,17 @@ nor the layout changed.
      - all twelve runs pass on the RTL and on the instrumented netlists of
        draws 0 and 11, with every port identical edge by edge in all three
        (runs/mutant_draws.rst)
+   * - DR-29
+     - Mutants in each bank's update queue survive at draws 5, 11 and 638
+       (the second place's shift, its set, its reset, bit 1 of the count).
+       The tracker sends a bank one in-place update at a time and waits for
+       its update done, so the two-place queue never holds two entries and
+       its second place (65 flops a bank) is never used.
+     - minor
+     - None. The RTL is frozen and the logic is harmless; the README lists
+       it as a weakness.
+     - the mutant draws (runs/mutant_draws.rst) and the flop count of the
+       synthesized netlist
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

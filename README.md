@@ -12,15 +12,18 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 
 ## Targets and results
 
-Release 1.0 is tagged `v1.0`. The RTL is frozen at af3a636. The frozen
-block's figures are from one build of every stage by make in an empty
-`build/flow` (`make final`), from the flow files of commit b315719, which
-are those of every later commit up to the release (runs/signoff_release.rst).
-The ECO's figures are from `make kit-update` and `make eco` on a copy of that
-routed database (runs/eco_release.rst). The sign-off runs:
+Release 1.0 is commit 8db452e. Release 1.0.1 is named by its commit under
+"What is closed and what is open" below; it changes the testbench, its runs
+and the documents, and nothing that builds the layout, so the RTL (frozen at
+af3a636) and the layout of 1.0 stand. The figures below are from one build
+of every stage by make in an empty `build/flow` (`make final`) from the
+files of 8db452e, whose flow, constraint and RTL files are those of 1.0.1,
+and from `make kit-update` and `make eco` on a copy of that routed
+database. The build gave the same figures as 1.0's (runs/release_1_0_1.rst).
+The sign-off runs, with the testbench of 1.0.1:
 
 - frozen block: `signoff run signoff/amiens_rmu.toml -D flow=build/flow --release`, SIGNOFF PASS
-- ECO: `signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow -D eco=build/eco --record`, SIGNOFF PASS, then the same with `--release`, SIGNOFF PASS
+- ECO: `signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow -D eco=build/eco --release`, SIGNOFF PASS
 
 Everything through an SRAM rests on the typical-only SRAM views, so those
 figures, power and IR drop are estimates. The block is one flat level, so
@@ -31,8 +34,8 @@ command's reports, extracted, one corner a session.
 |---|---|---|---|---|
 | Throughput on hits to different banks | 2 requests a cycle | 2.0 | 2.0 (same RTL) | bench, `+test=workload`, in both sign-off runs |
 | Hit latency without contention | at most 8 cycles | 7 | 7 | bench, `+test=workload` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | same | signoff coverage |
-| Mutants | survivors get better tests | 29 of 30 and 19 of 20 caught; two survivors that no port test can catch (below) | same | signoff mutants |
+| Coverage | 90% of lines and branches | 99.867% of lines, 99.402% of branches, as at 1.0 | same | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught at every draw; survivors get better tests | default draw 29 of 30 and 19 of 20; draws 5, 11 and 23: 27 and 17, 29 and 18, 29 and 18; draws 532 and 638, picked once the tests were final: 25 and 16 (FAIL) and 27 and 17, then 27 and 17 and 27 and 18 after four more tests; every survivor left has its reason (runs/mutant_draws.rst) | same | signoff mutants |
 | Setup, func, core clock 1.111 ns | 0 or more at SS, TT and FF; 40 ps aimed for at freeze | +16.4 ps at SS (`u_tracker.g_mapping[2].bank` to `update[35]`), +175.2 at TT, +242.6 at FF; the 40 ps aim is not reached | +15.4 ps at SS, +170.1 at TT, +241.6 at FF (updated kit) | signoff slack |
 | Setup, shift | 0 or more | +4,785.7 ps at SS, +4,835.5 at TT, +4,864.0 at FF | +4,781.4, +4,832.0, +4,861.0 | signoff slack |
 | Hold, func and shift | no violation | +14.3 ps at SS, +7.5 at TT, +3.4 at FF (`fill_rsp_id[1]`) | +13.9, +7.9, +4.8 | signoff slack |
@@ -41,7 +44,7 @@ command's reports, extracted, one corner a session.
 | Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 59.6% after routing | 59.6% | floorplan stage, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check: 0 changes) | signoff goals, frozen |
 | Routing | no overflow, no marker | detailed route 0 markers (1 h 16 min at 12 threads); repair session 0 router markers and 0 rule-check items after four passes | 0 router markers, 0 rule-check items after four passes | signoff routing, runs/signoff_release.rst |
-| DRC, LVS | pass | pass | pass | signoff drc, lvs |
+| DRC, LVS | pass | pass; the drc check runs the deck on a sample of the die's 10 um windows, 65 of 324 at the default draw | pass, on the same sample | signoff drc, lvs |
 | Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD, 1.52% VSS | signoff ir |
 | Equivalence of the final netlist with the RTL | pass | pass; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | same | signoff rtl |
 | Gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | pass | both sign-off runs |
@@ -49,7 +52,7 @@ command's reports, extracted, one corner a session.
 | Pins, pin order, outline | as frozen | | 0 changes | signoff frozen |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks pass, signoff/pending empty | SIGNOFF PASS at the release bars, 30 checks pass (record included), signoff/pending empty | runs/signoff_release.rst, runs/eco_release.rst |
 | Own checks | pass, and reject their bad inputs | floorplan, SLVT and scan checks, four-state simulation, scan shift through all eight chains: pass; each rejects its bad input | ECO check passes and rejects a banned cell | runs/signoff_release.rst, runs/eco_release.rst |
-| Release 1.0 | `signoff run --release` on both, tag v1.0 | passes | passes | tag `v1.0` |
+| Releases | `signoff run --release` on both | 1.0 (8db452e) and 1.0.1 pass | both pass | runs/signoff_release.rst, runs/release_1_0_1.rst |
 
 ## What is closed and what is open
 
@@ -61,6 +64,21 @@ the GDS. The frozen block is signed off from one build of one commit's
 files, and the kit-update ECO on its routed database is signed off too
 (figures above). The hand-off views of both are written by `make handoff`
 (doc/integration.rst).
+
+Release 1.0.1 (see the end of this section for its commit) answers the
+mutant check at other draws. At draw 11 every run of 1.0's testbench failed
+with no mutant on, because the simulator ran the bench's `axil_aclk` monitor
+before its `clk` monitor at shared edges and the bench counted the edge in
+the `clk` monitor alone; the design's ports were the same edge by edge in
+both orders (review row DR-28). The bench now counts the edge in whichever
+monitor runs first, and eleven new tests catch what the specification fixes
+at the ports: `hot_pairs`, `counter_sweep`, `counter_way_address`,
+`tracker_slots`, `tracker_full_lanes`, `fill_reset_ids`,
+`queue_reset_burst`, `slot_response_backlog`, `slot_older_phases`,
+`slot_lane_traffic` and `bank_commit_count`. Every draw judged now passes
+both bars (runs/mutant_draws.rst). No RTL, constraint or flow file changed,
+so both released layouts stand, and both sign off again with the new
+testbench (runs/release_1_0_1.rst).
 
 In the closure the outline became fixed numbers (doc/plan.rst), timing repair
 moved to sessions of one corner each, every port got a buffer, the power
@@ -81,9 +99,10 @@ keep each finished step, so a stopped run goes on from there
 Open: setup keeps 16.4 ps at SS in the frozen block, short of the 40 ps
 aimed for at freeze; the update cost 31.8 ps there, and the ECO closed it
 with 35 added cells and two threshold-voltage swaps, without SLVT registers.
-Detailed routing of the whole block takes 1 h 16 min on the current build
-machine at 12 threads (2 h 51 min on the earlier one), most of it in the
-rows that the 6,682 hold buffers of the tree stage fill. CI (`.ci/run` with
+Detailed routing of the whole block took 1 h 10 min at 12 threads in the
+build of 1.0.1's figures (1 h 16 min for 1.0's, and 2 h 51 min on an earlier
+machine), most of it in the rows that the 6,682 hold buffers of the tree
+stage fill. CI (`.ci/run` with
 an empty HOME on a clean clone of 2c63be7) took 19 min 46 s on an otherwise
 idle machine, and 26 min 51 s on a clean clone of 30e2566 beside a full
 build. The
@@ -92,15 +111,21 @@ its parts ran by their make targets in the same build folder (make final,
 the frozen sign-off, the own checks, make eco and the ECO's sign-off and
 checks).
 
-Known weaknesses: two mutants survive, and no test at the ports can catch
-either. One inverts bit 4 of the hot-page queue's head pointer at its
-register output, so the head alternates between entry k and k+16 on
-successive core cycles. The head is read only by the register block on
-`axil_clk`, whose phase is fixed by the core reset shared with the queue, and
-it is always sampled in the cycle where it is correct. The other makes an
-install in bank 1 wait one extra cycle behind any install or update at Issue,
-whatever its set. It changes no mapping, order, count or report, and the
-interface specification states no fill-to-replay latency or install rate. The
+Known weaknesses: mutants that no port test can catch survive at every
+draw. Among them are bit 4 of the hot-page queue's head pointer (the head is
+wrong only on the core cycles between `axil_clk` edges, where the register
+block never samples it), a bank 1 install waiting one extra cycle at Issue
+(the interface states no install latency), the reset synchronizer's
+`test_mode` branch (the interface states no reset timing in test mode), and
+the reset or second place of each bank's update queue. That queue has two
+places, but the tracker sends a bank one in-place update at a time, so its
+second place (65 flops a bank in the synthesized netlist) is never used
+and serves no function.
+It stays, since the RTL is frozen. runs/mutant_draws.rst gives every
+survivor and its reason. The reference model queues two hot reports of one
+edge in egress-lane order rather than bank 0's first, and records a
+copy-engine response when it is first presented rather than when it is
+taken; the tests that depend on either check it themselves. The
 cell count stays above the planned 50,000 at the smallest allowed slot count
 (runs/synthesis_first.rst). The fill responder and copy engine must follow
 the restart sequence after a core reset in doc/interface.rst, since the block
