@@ -375,8 +375,9 @@ run, six runs side by side.
 Coverage stayed at release 1.0's figures: 99.867% of lines (1,498 of 1,500)
 and 99.402% of branches (499 of 502), with the same points missed
 (``HOT_DROPPED`` saturation and the two ``test_mode`` arms of the reset
-synchronizer). The twelve runs took 14 s together on the RTL in the bench
-check, against 7 s before.
+synchronizer). The twelve runs took 10.9 s together on the RTL in the bench
+check of the frozen block's sign-off run, against 7.1 s with the bench of
+e7fcd96, and the longest run now has 115,802 cycles (89,956 before).
 
 Not done: the bench was not judged at any draw other than these six, and the
 reference model still queues two hot reports of one edge in egress-lane

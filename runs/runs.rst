@@ -300,3 +300,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router; four passes, 0 routing-check items); deck 0
      - 17,418
      - eco_release.rst
+   * - frozen block rebuilt by make in an empty build folder from the files of release 1.0, signed off with the testbench of 1.0.1
+     - 8db452e (sign-off with 91efe61)
+     - routed, final, sign-off (SIGNOFF PASS, ``--release``)
+     - +16.4 (SS, sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - 0
+     - 0 (router; four passes of the repair session); deck 0
+     - 17,415
+     - release_1_0_1.rst
+   * - kit-update ECO on that database (``make eco``), signed off with the testbench of 1.0.1
+     - 8db452e (sign-off with 91efe61)
+     - routed, GDS, sign-off
+     - -15.4 before repair (OpenROAD); +15.4 (SS, sign-off, updated kit)
+     - 0
+     - +4.8 (FF, sign-off, updated kit)
+     - 0
+     - 0 (router; four passes); deck 0
+     - 17,418
+     - release_1_0_1.rst

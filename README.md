@@ -103,13 +103,14 @@ Detailed routing of the whole block took 1 h 10 min at 12 threads in the
 build of 1.0.1's figures (1 h 16 min for 1.0's, and 2 h 51 min on an earlier
 machine), most of it in the rows that the 6,682 hold buffers of the tree
 stage fill. CI (`.ci/run` with
-an empty HOME on a clean clone of 2c63be7) took 19 min 46 s on an otherwise
-idle machine, and 26 min 51 s on a clean clone of 30e2566 beside a full
-build. The
-whole of `make signoff` from a clean checkout was not run as one command:
-its parts ran by their make targets in the same build folder (make final,
-the frozen sign-off, the own checks, make eco and the ECO's sign-off and
-checks).
+an empty HOME on a clean clone) took 21 min 3 s at 121e3f7, whose testbench
+is that of 1.0.1, beside the ECO's sign-off run, and 19 min 46 s at 2c63be7
+on an otherwise idle machine. The whole of `make signoff` from a clean
+checkout was not run as one command: its parts ran by their make targets in
+the same build folder (make final, make kit-update, make eco, both sign-off
+runs, and the final, scan shift and ECO checks). The own checks' bad-input
+cases and `make handoff` were not run again for 1.0.1, since none of their
+scripts or inputs changed.
 
 Known weaknesses: mutants that no port test can catch survive at every
 draw. Among them are bit 4 of the hot-page queue's head pointer (the head is
