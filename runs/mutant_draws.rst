@@ -22,13 +22,15 @@ We rebuilt the bench against the instrumented netlists of draws 0 and 11
 step. At the default draw it had, at each of the first 399 edges. At draw 11
 it had not, at all 136 edges before the failure. The bench counted core
 edges only in its ``clk`` monitor, so at draw 11 the ``axil_aclk`` monitor
-recorded the ``L2_RESUME`` write at edge 283. A trace of every port at every
-``clk`` edge was the same in both netlists up to the failure: the write was
-taken at the ``axil_clk`` edge 284, and the readys were first seen high at
-288, which is 284 + ``RESUME_CYCLES`` + 1 as the interface states. The design
-takes the write at 284, ``STATUS[2]`` follows at 285, and the readys load at
-287. So the fault was in the bench, not in the RTL or the simulation of its
-crossings.
+recorded the ``L2_RESUME`` write at edge 283. A trace of the AXI4-Lite write
+handshake, the L2 readys and ``ce_cmd_ready`` at every ``clk`` edge from 266
+to the failure was the same in both netlists: the write was taken at the
+``axil_clk`` edge 284, and the readys were first seen high at 288, which is
+284 + ``RESUME_CYCLES`` + 1 as the interface states. In the RTL the resume
+toggle changes at 284, ``l2_open`` is set at 285 (``STATUS[2]``), and the
+readys load at 287, each capture at the other clock's next edge as static
+timing has it. So the fault was in the bench, not in the RTL or in how the
+simulator runs its crossings.
 
 The bench now counts the edge in whichever monitor runs first, the ``clk``
 monitor treats a resume as taken from the next edge on, the interrupt check

@@ -43,15 +43,15 @@ command's reports, extracted, one corner a session.
 | Standard cells | about 50,000 | 62,290 at synthesis; 69,674 placed after the tree, its repair and the repair rounds (6,682 hold buffers at FF from the tree stage, 146 cells from the rounds) | 69,709 (35 added, 2 swapped to another threshold voltage) | signoff size and placement |
 | Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 59.6% after routing | 59.6% | floorplan stage, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check: 0 changes) | signoff goals, frozen |
-| Routing | no overflow, no marker | detailed route 0 markers (1 h 16 min at 12 threads); repair session 0 router markers and 0 rule-check items after four passes | 0 router markers, 0 rule-check items after four passes | signoff routing, runs/signoff_release.rst |
+| Routing | no overflow, no marker | detailed route 0 markers (1 h 10 min at 12 threads); repair session 0 router markers and 0 rule-check items after four passes | 0 router markers, 0 rule-check items after four passes | signoff routing, runs/release_1_0_1.rst |
 | DRC, LVS | pass | pass; the drc check runs the deck on a sample of the die's 10 um windows, 65 of 324 at the default draw | pass, on the same sample | signoff drc, lvs |
 | Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD, 1.52% VSS | signoff ir |
 | Equivalence of the final netlist with the RTL | pass | pass; 44 of 44,961 compare points rest on 20,000 random cycles rather than proof | same | signoff rtl |
 | Gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | pass | both sign-off runs |
 | Kit-update bans | no banned instance, SRAMs as frozen, SLVT at most 28% | 0 banned instances | 0 banned instances; 12 SRAMs at their frozen place and orientation; SLVT 5.7% | `make check-eco`, signoff frozen |
 | Pins, pin order, outline | as frozen | | 0 changes | signoff frozen |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks pass, signoff/pending empty | SIGNOFF PASS at the release bars, 30 checks pass (record included), signoff/pending empty | runs/signoff_release.rst, runs/eco_release.rst |
-| Own checks | pass, and reject their bad inputs | floorplan, SLVT and scan checks, four-state simulation, scan shift through all eight chains: pass; each rejects its bad input | ECO check passes and rejects a banned cell | runs/signoff_release.rst, runs/eco_release.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks pass, signoff/pending empty | SIGNOFF PASS at the release bars, 30 checks pass (record included), signoff/pending empty | runs/release_1_0_1.rst (1.0: runs/signoff_release.rst, runs/eco_release.rst) |
+| Own checks | pass, and reject their bad inputs | final check (floorplan, SLVT, scan chains) 71 of 71 and scan shift through all eight chains pass on this build; four-state simulation and the placed checks pass in CI; each check rejected its bad input at 1.0 | ECO check 15 of 15 passes on this build, and rejected a banned cell at 1.0 | runs/release_1_0_1.rst, runs/signoff_release.rst, runs/eco_release.rst |
 | Releases | `signoff run --release` on both | 1.0 (8db452e) and 1.0.1 pass | both pass | runs/signoff_release.rst, runs/release_1_0_1.rst |
 
 ## What is closed and what is open
