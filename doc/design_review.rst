@@ -535,9 +535,9 @@ logic that serves no function. Neither changed the RTL or the layout.
        netlist of draw 11 made the simulator run the ``axil_aclk`` monitor
        first at every shared edge (at all 136 before the failure, and at
        none of the first 399 at the default draw), so the register side recorded the
-       write at edge 283 when the design took it at 284. The design's ports
-       were the same edge by edge in both netlists, and its readys rose at
-       288 as the interface states.
+       write at edge 283 when the design took it at 284. The write handshake
+       and the readys were the same edge by edge in both netlists, and the
+       readys were first seen high at 288 as the interface states.
      - major (testbench)
      - Whichever monitor runs first counts the edge and the reset edges.
        The ``clk`` monitor treats a resume as taken from the next edge, the
