@@ -132,6 +132,9 @@ cell count stays above the planned 50,000 at the smallest allowed slot count
 the restart sequence after a core reset in doc/interface.rst, since the block
 cannot check it.
 
+Release 1.0.1 is commit 88d25c5. The commit that follows it only adds this
+paragraph to the README.
+
 ## Using it
 
 The tools are the machine's: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`),
