@@ -252,31 +252,90 @@ early: $(FLOW_DIR)/3_place.odb
 
 ci: test place check-floorplan early
 
-# Full sign-off from a clean checkout: every stage to the GDS, then the command
-# and the project's own checks on the frozen block; then the kit-update ECO on
-# a copy of its routed database, the command on the ECO's configuration and
-# the ECO's own checks. A failing check does not stop the others, and the
-# target fails if any of them failed.
+# Full sign-off from a clean checkout
+# Every stage to the GDS and the updated kit are built first. The parts then
+# run side by side in one make of SIGNOFF_SLOTS jobs: the command and every own
+# check on the frozen block, and the kit-update ECO on a copy of its routed
+# database followed by the command on the ECO's configuration and the ECO's
+# own checks. Each part writes its log and status to SIGNOFF_LOGS, a failing
+# part skips only the parts that read its result, and the closing table
+# (times.txt) fails the target if any part did not pass.
 OWN_CHECKS := four-state four-state-case check-floorplan floorplan-case check-scan \
   scan-check-case check-final slvt-case scan-sim scan-sim-case
 ECO_CONFIG := signoff/amiens_rmu_eco.toml
 OWN_ECO_CHECKS := check-eco check-eco-case
+SIGNOFF_PARTS := eco eco-run check-eco frozen-run $(OWN_CHECKS) check-eco-case
+SIGNOFF_LOGS := $(FLOW_DIR)/signoff_logs
+SIGNOFF_NEEDS := flow
 
-signoff: $(FLOW_DIR)/6_final.gds
-	status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_DIR) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
-	done; \
-	if $(MAKE) --no-print-directory eco; then \
-	  signoff run $(ECO_CONFIG) -D frozen=$(FLOW_DIR) -D eco=$(ECO_DIR) || status=1; \
+# Slots and threads
+# Three slots hold the ECO, the frozen run and one own check at a time. The
+# ECO routes at 12 threads, so the frozen run gets the other 3 cores. The
+# ECO's run starts when both have ended and keeps the 8 cores of its release
+# run, since its rtl check (20 minutes on one core) sets its length anyway.
+SIGNOFF_SLOTS := 3
+FROZEN_RUN_CORES := 3
+ECO_RUN_CORES := 8
+CHECK_CORES := 1
+
+# The input stamps are rewritten by every make that reaches them, so parts
+# that ran their own make side by side would race on them and could start the
+# flow again. The flow is complete by then, so each part's make holds them as
+# they are.
+SETTLED := $(foreach stage,synth floorplan pdn place scan cts repair route fix final,-o $(FLOW_DIR)/$(stage).inputs) \
+  -o $(KIT_UPDATE_DIR)/dont_use.txt
+PART := scripts/signoff_part.sh run $(SIGNOFF_LOGS)
+FLOW_MAKE = $(MAKE) --no-print-directory
+PART_MAKE = $(MAKE) --no-print-directory $(SETTLED)
+
+.PHONY: $(addprefix signoff-,$(SIGNOFF_PARTS))
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PART) flow -- $(FLOW_MAKE) final kit-update
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) $(SETTLED) $(addprefix signoff-,$(SIGNOFF_PARTS))
+	scripts/signoff_part.sh table $(SIGNOFF_LOGS) flow $(SIGNOFF_PARTS)
+
+# Frozen block
+signoff-frozen-run:
+	$(PART) frozen-run $(SIGNOFF_NEEDS) -- signoff run $(CONFIG) -D flow=$(FLOW_DIR) -j $(FROZEN_RUN_CORES)
+
+$(addprefix signoff-,$(OWN_CHECKS) check-eco-case): signoff-%:
+	$(PART) $* $(SIGNOFF_NEEDS) -- $(PART_MAKE) NUM_CORES=$(CHECK_CORES) $*
+
+# Both cut-chain cases write case_cut_chain.odb and .v
+signoff-scan-sim-case: | signoff-scan-check-case
+
+# Kit-update ECO
+# Its run also waits for the frozen run, so that two runs of the command never
+# share the machine's memory.
+signoff-eco:
+	$(PART) eco $(SIGNOFF_NEEDS) -- $(PART_MAKE) eco
+
+signoff-eco-run: signoff-eco | signoff-frozen-run
+	$(PART) eco-run eco -- signoff run $(ECO_CONFIG) -D frozen=$(FLOW_DIR) -D eco=$(ECO_DIR) -j $(ECO_RUN_CORES)
+
+signoff-check-eco: signoff-eco
+	$(PART) check-eco eco -- $(PART_MAKE) check-eco
+
+# Two parts run as in make signoff, with the four-state simulation given a
+# netlist whose ce_rsp_valid register has lost its reset: the other part must
+# still run and pass, and the table must fail
+.PHONY: signoff-case
+signoff-case: $(FLOW_DIR)/1_synth.odb
+	python3 tests/cases/unreset_output.py $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/case_signoff_part.v
+	rm -rf $(FLOW_DIR)/signoff_case
+	FOUR_STATE_NETLIST=$(FLOW_DIR)/case_signoff_part.v FOUR_STATE_DIR=$(FLOW_DIR)/four_state_signoff_case \
+	  $(MAKE) --no-print-directory -j 2 $(SETTLED) SIGNOFF_LOGS=$(FLOW_DIR)/signoff_case SIGNOFF_NEEDS= \
+	  signoff-four-state signoff-four-state-case
+	if scripts/signoff_part.sh table $(FLOW_DIR)/signoff_case four-state four-state-case; then \
+	  echo "sign-off table passed with a failing part"; exit 1; \
+	elif grep -q '^four-state  .* fail' $(FLOW_DIR)/signoff_case/times.txt && \
+	    grep -q '^four-state-case .* pass$$' $(FLOW_DIR)/signoff_case/times.txt; then \
+	  echo "sign-off table failed on the four-state part alone, as it must"; \
 	else \
-	  echo "the kit-update ECO stage failed"; status=1; \
-	fi; \
-	for check in $(OWN_ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
-	done; \
-	exit $$status
+	  echo "sign-off table failed, but not on the four-state part alone"; exit 1; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -155,7 +155,8 @@ folder before the first run.
 | `make kit-update`, `kit-update-cost` | the updated kit built from the installed one, and its cost on a routed database |
 | `make eco` | the kit-update ECO on a copy of the frozen routed database (`build/eco`): timing with the updated kit, repair rounds one corner a session, one routing session (resumed as in `fix`), GDS and timing at every corner |
 | `make check-eco`, `check-eco-case` | the ECO's own check (no banned cell, SRAMs as frozen, SLVT at most 28%) on the ECO database, and on the frozen one, which it must reject |
-| `make signoff` | every stage to the GDS, `signoff run` and every own check on the frozen block, then the ECO, `signoff run` on its configuration and its own checks (outside CI, hours) |
+| `make signoff` | every stage to the GDS and the updated kit, then side by side `signoff run` and every own check on the frozen block, and the ECO followed by `signoff run` on its configuration and its own checks, outside CI (hours). Each part keeps its log, start, end and status in `build/flow/signoff_logs/`, and the closing table of the parts (also in `times.txt` there) fails the target if any part did not pass |
+| `make signoff-case` | two own checks run as parts of `make signoff`, one of them on a bad netlist, so that the table must fail on that part alone |
 | `make picture` | the routed layout picture |
 | `make handoff` | the hand-off views of the frozen block and of its ECO (doc/integration.rst) |
 | `.ci/run` | what CI runs: `make test` beside the flow through placement and scan stitching, the four-state simulation, the floorplan and scan checks and the early sign-off |
