@@ -60,6 +60,9 @@ $(FLOW_DIR)/place.inputs: FORCE
 $(FLOW_DIR)/scan.inputs: FORCE
 	$(call stamp,flow/scan_stitch.tcl,)
 
+$(FLOW_DIR)/reorder.inputs: FORCE
+	$(call stamp,flow/scan_reorder.tcl,)
+
 $(FLOW_DIR)/cts.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/cts.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
@@ -107,12 +110,19 @@ cts: $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/4_1_tree.odb: $(FLOW_DIR)/3_scan.odb $(FLOW_DIR)/cts.inputs
 	$(OPENROAD) -log $(FLOW_DIR)/4_1_tree.log flow/cts.tcl
 
+# Scan chains reordered on the tree: within each run between lockup latches,
+# the flops of one leaf go together, so that few shift steps cross branches
+# whose arrival differs at FF (flow/scan_reorder.tcl). It writes the new chain
+# list, 4_scan_chains.txt, beside its database.
+$(FLOW_DIR)/4_1_scan.odb: $(FLOW_DIR)/4_1_tree.odb $(FLOW_DIR)/reorder.inputs
+	$(OPENROAD) -log $(FLOW_DIR)/4_1_scan.log flow/scan_reorder.tcl
+
 # Repair after the tree, one corner a session: setup at the slow corner, hold
 # at the fast, typical and slow corners, and setup again.
 REPAIR_STEPS := 4_2_setup:slow:setup 4_3_hold_fast:fast:hold 4_4_hold_typical:typical:hold \
   4_5_hold_slow:slow:hold 4_cts:slow:setup
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_tree.odb $(FLOW_DIR)/repair.inputs
-	input=$(FLOW_DIR)/4_1_tree.odb; \
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_1_scan.odb $(FLOW_DIR)/repair.inputs
+	input=$(FLOW_DIR)/4_1_scan.odb; \
 	for entry in $(REPAIR_STEPS); do \
 	  IFS=: read -r name corner step <<< "$$entry"; \
 	  REPAIR_IN=$$input REPAIR_OUT=$(FLOW_DIR)/$$name.odb.tmp KIT_CORNERS=$$corner REPAIR_STEP=$$step \
@@ -219,6 +229,38 @@ scan-sim-case: $(FLOW_DIR)/3_scan.odb
 	  echo "scan shift simulation rejected the cut chain, as it must"; \
 	fi
 
+# Hold census at FF on the tree stage's databases, before and after the scan
+# reorder: every endpoint below the repair's aim, by class
+# (scripts/hold_census.tcl, which writes a table and a CSV of every endpoint)
+.PHONY: hold-census hold-census-case
+hold-census: $(FLOW_DIR)/4_1_scan.odb
+	for stage in 4_1_tree 4_1_scan; do \
+	  CENSUS_DB=$(FLOW_DIR)/$$stage.odb CENSUS_OUT=$(FLOW_DIR)/census_$$stage \
+	    $(OPENROAD) -log $(FLOW_DIR)/census_$$stage.log scripts/hold_census.tcl; \
+	done
+
+# Hold buffers by the class of endpoint that they serve, after the tree
+# stage's repair sessions and on the final database
+# (scripts/hold_buffer_classes.tcl)
+.PHONY: hold-buffers
+hold-buffers: $(FLOW_DIR)/6_final.gds
+	for stage in 4_cts 6_final; do \
+	  CLASS_DB=$(FLOW_DIR)/$$stage.odb CLASS_OUT=$(FLOW_DIR)/hold_buffers_$$stage \
+	    $(OPENROAD) -log $(FLOW_DIR)/hold_buffers_$$stage.log scripts/hold_buffer_classes.tcl; \
+	done
+
+# The census run on the stitched database, which has no clock tree yet, so
+# that it must refuse it
+hold-census-case: $(FLOW_DIR)/3_scan.odb
+	if CENSUS_DB=$(FLOW_DIR)/3_scan.odb CENSUS_OUT=$(FLOW_DIR)/census_case \
+	    $(OPENROAD) scripts/hold_census.tcl > $(FLOW_DIR)/census_case.log 2>&1; then \
+	  echo "hold census accepted a database without a clock tree"; exit 1; \
+	elif grep -q 'census: no clock tree' $(FLOW_DIR)/census_case.log; then \
+	  echo "hold census refused the database without a clock tree, as it must"; \
+	else \
+	  echo "hold census failed, but not on the missing clock tree"; exit 1; \
+	fi
+
 # Kit update
 # The changed kit is built from the installed one under build/, and its cost is
 # timed on a routed database before anything is repaired.
@@ -261,7 +303,7 @@ ci: test place check-floorplan early
 # part skips only the parts that read its result, and the closing table
 # (times.txt) fails the target if any part did not pass.
 OWN_CHECKS := four-state four-state-case check-floorplan floorplan-case check-scan \
-  scan-check-case check-final slvt-case scan-sim scan-sim-case
+  scan-check-case check-final slvt-case scan-sim scan-sim-case hold-census hold-census-case
 ECO_CONFIG := signoff/amiens_rmu_eco.toml
 OWN_ECO_CHECKS := check-eco check-eco-case
 SIGNOFF_PARTS := eco eco-run check-eco frozen-run $(OWN_CHECKS) check-eco-case
@@ -282,7 +324,7 @@ CHECK_CORES := 1
 # that ran their own make side by side would race on them and could start the
 # flow again. The flow is complete by then, so each part's make holds them as
 # they are.
-SETTLED := $(foreach stage,synth floorplan pdn place scan cts repair route fix final,-o $(FLOW_DIR)/$(stage).inputs) \
+SETTLED := $(foreach stage,synth floorplan pdn place scan cts reorder repair route fix final,-o $(FLOW_DIR)/$(stage).inputs) \
   -o $(KIT_UPDATE_DIR)/dont_use.txt
 PART := scripts/signoff_part.sh run $(SIGNOFF_LOGS)
 FLOW_MAKE = $(MAKE) --no-print-directory

@@ -259,8 +259,13 @@ proc source_of {net} {
 
 # Chain list
 # The stitch writes it beside its database, one line per chain member:
-# chain, position, flop or lockup, instance, clock.
+# chain, position, flop or lockup, instance, clock. The reorder on the clock
+# tree writes 4_scan_chains.txt in the same form, which holds for its
+# database and every later one.
 set chain_file [file join [file dirname $placed] 3_scan_chains.txt]
+if {[regexp {^(4_1_scan|4_[2-5]_|4_cts|5_|6_)} [file tail $placed]]} {
+  set chain_file [file join [file dirname $placed] 4_scan_chains.txt]
+}
 set listed {}
 set lockups {}
 if {[file exists $chain_file]} {

@@ -22,11 +22,15 @@ set threads [setting NUM_CORES 4]
 set work [setting SCAN_SIM_DIR $scan_dir/scan_sim]
 file mkdir $work
 
-# Chains as stitched
+# Chains as stitched, or as reordered on the clock tree for the routed netlist
 # Each line of the list is: chain, position, flop or lockup, instance, clock.
-# A lockup latch adds no shift cycle.
+# A lockup latch adds no shift cycle. The reorder keeps every chain's length.
+set chain_list $scan_dir/3_scan_chains.txt
+if {![info exists env(SCAN_NETLIST)] && [file exists $scan_dir/6_final.v]} {
+  set chain_list $scan_dir/4_scan_chains.txt
+}
 set lengths {}
-set file [open $scan_dir/3_scan_chains.txt]
+set file [open $chain_list]
 foreach line [split [read $file] "\n"] {
   lassign [split $line " "] chain position kind
   if {$kind eq "flop"} {
@@ -36,7 +40,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 set chain_count [dict size $lengths]
 if {$chain_count == 0} {
-  fail "no chains in $scan_dir/3_scan_chains.txt"
+  fail "no chains in $chain_list"
 }
 set lengths [lmap chain [lsort -integer [dict keys $lengths]] {dict get $lengths $chain}]
 

@@ -109,7 +109,7 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "every flop becomes an SDFH scan flop in placement and the chains are stitched after it; scan_out is tied low in the RTL"
+reason = "every flop becomes an SDFH scan flop in placement, the chains are stitched after it and reordered on the clock tree; scan_out is tied low in the RTL"
 
 [[crossing]]
 scheme = "reset"
