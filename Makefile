@@ -249,6 +249,19 @@ hold-buffers: $(FLOW_DIR)/6_final.gds
 	    $(OPENROAD) -log $(FLOW_DIR)/hold_buffers_$$stage.log scripts/hold_buffer_classes.tcl; \
 	done
 
+# The class trace run on the stitched database, which holds no hold buffer,
+# so that it must fail
+.PHONY: hold-buffers-case
+hold-buffers-case: $(FLOW_DIR)/3_scan.odb
+	if CLASS_DB=$(FLOW_DIR)/3_scan.odb CLASS_OUT=$(FLOW_DIR)/hold_buffers_case \
+	    $(OPENROAD) scripts/hold_buffer_classes.tcl > $(FLOW_DIR)/hold_buffers_case.log 2>&1; then \
+	  echo "hold buffer classes accepted a database without hold buffers"; exit 1; \
+	elif grep -q 'hold buffer classes: no hold buffer in' $(FLOW_DIR)/hold_buffers_case.log; then \
+	  echo "hold buffer classes refused the database without hold buffers, as it must"; \
+	else \
+	  echo "hold buffer classes failed, but not on the missing hold buffers"; exit 1; \
+	fi
+
 # The census run on the stitched database, which has no clock tree yet, so
 # that it must refuse it
 hold-census-case: $(FLOW_DIR)/3_scan.odb

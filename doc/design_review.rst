@@ -558,6 +558,26 @@ logic that serves no function. Neither changed the RTL or the layout.
        it as a weakness.
      - the mutant draws (runs/mutant_draws.rst) and the flop count of the
        synthesized netlist
+   * - DR-30
+     - The plan stitches the scan chains on the placed database, by location
+       only, before the clock tree exists. 8,172 of the chains' steps then
+       join flops on different leaves, and at FF 3,406 scan inputs of the
+       tree stage's database sat below the hold repair's 8 ps aim, 1,476 of
+       them below 0 ps (worst -29.9 ps): the derates of two branches that
+       part near the root are not removed by pessimism removal. 1.0's tree
+       stage spent about 4,900 of its 6,682 hold buffers on them.
+     - major (layout)
+     - An architecture change to the scan chains: after the tree, each run
+       between lockup latches is reordered so that the flops of one leaf go
+       together and the next leaf is the one among the next 12 whose clock
+       path parts latest (flow/scan_reorder.tcl). Chain ends, lockup
+       latches, flop sets and chain lengths stay; the chain list is
+       rewritten as 4_scan_chains.txt.
+     - the hold census before and after (runs/hold_census.rst: 3,406 -> 470
+       scan inputs below the aim), and in the first ``make signoff`` of 1.1
+       (runs/release_1_1_first.rst) the floorplan check's trace of all eight
+       chains on the routed database against the new list and the scan shift
+       simulation of the routed netlist
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

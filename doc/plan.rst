@@ -284,7 +284,10 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``scan_en``, so in shift every register sees ``clk``. Capture uses the
 functional clocks and is timed in ``func``. Scan stitches eight chains by
 location, with lockup latches where a chain passes between ``clk`` and
-``axil_clk`` registers.
+``axil_clk`` registers, and after the clock tree each run between lockup
+latches is reordered so that its flops follow the tree's leaves, which keeps
+shift steps off pairs of branches that part near the root (review row
+DR-30).
 
 Register groups with a common load enable are gated in the RTL through
 ``rmu_clock_gate``, with the load enable or the reset as the gate enable, so
@@ -776,6 +779,11 @@ capacitance goes up by 10% on M2 to M5 in both the estimation values
 
 Status
 ------
+
+Release 1.1 is in progress: the scan chains are reordered on the clock tree
+(review row DR-30), which brings the hold buffers from 6,828 to 2,591 and the
+setup slack at SS to +25.3 ps in its first build, but that build is not yet
+signed off (runs/release_1_1_first.rst). The table below is release 1.0's.
 
 The figures above were derived by hand before layout. Release 1.0 measured
 them on the frozen block, built by make from one commit's files and signed

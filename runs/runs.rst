@@ -320,3 +320,53 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router; four passes); deck 0
      - 17,418
      - release_1_0_1.rst
+   * - scan reorder A1 (leaves in stitch order), tree stage, census only
+     - flow of c7813c8 with the reorder, not committed
+     - clock tree
+     - -
+     - -
+     - 2,262 endpoints below +8 ps at FF, -15.3 ns
+     - not run
+     - not run
+     - -
+     - hold_census.rst
+   * - input ports on early-landing feeds B1, tree stage, rejected
+     - flow of c7813c8 with a change to flow/cts.tcl, not committed
+     - clock tree
+     - -37.9 before repair
+     - -147 ns
+     - census input_port 393 -> 381
+     - not run
+     - not run
+     - -
+     - hold_census.rst
+   * - scan reorder A3, window 12 (6 and 24 also tried), tree stage and repair sessions
+     - flow of c7813c8 with the reorder, as committed in ec8885a
+     - clock tree, repair sessions
+     - -
+     - -
+     - 1,850 endpoints below +8 ps, -11.65 ns; 2,559 hold buffers
+     - not run
+     - not run
+     - -
+     - hold_census.rst
+   * - release 1.1, first ``make signoff`` from a clean checkout: frozen block
+     - ec8885a
+     - routed, GDS, sign-off (FAIL: electrical, record)
+     - +41.7 after the tree's repair (OpenROAD); +25.3 (SS, sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0
+     - 17,126
+     - release_1_1_first.rst
+   * - kit-update ECO on that database, same run
+     - ec8885a
+     - routed, GDS, sign-off (FAIL: clocks, electrical, record)
+     - +14.4 (SS, sign-off, updated kit)
+     - 0
+     - +2.4 (FF, sign-off, updated kit)
+     - 0
+     - 0 (router); deck 0
+     - 17,128
+     - release_1_1_first.rst

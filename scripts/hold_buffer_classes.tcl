@@ -2,7 +2,7 @@
 #
 # Every buffer that a hold repair inserted (named hold* by the resizer, or
 # <port>_hold_* on the reset synchronizers' inputs) is traced forward through
-# further buffers to the pins that it feeds, and back through buffers to the
+# further buffers and gates to the register and SRAM pins that it feeds, and back through buffers to the
 # pin or port that launches its path. It is counted in the class of what it
 # serves, with the classes of scripts/hold_census.tcl: input_port when its
 # path starts at a port, sram when it feeds an SRAM pin, scan_same_leaf or
@@ -65,12 +65,20 @@ proc source_of {net} {
   return ""
 }
 
-# Sinks of a buffer: forward through buffers to every other pin
+# Sinks of a buffer: forward through buffers and other combinational cells
+# to the pins of registers, latches, clock gates and SRAMs, and to output
+# ports. The repair often puts the buffer before a gate that feeds the
+# register, so the walk goes on through gates, up to 500 nets.
+proc passes {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
 proc sinks_of {inst} {
   set sinks {}
   set queue [list [[$inst findITerm Y] getNet]]
   set seen {}
-  while {[llength $queue]} {
+  while {[llength $queue] && [dict size $seen] < 500} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     if {$net eq "NULL" || [dict exists $seen $net]} {
@@ -82,8 +90,12 @@ proc sinks_of {inst} {
         continue
       }
       set sink [$iterm getInst]
-      if {[is_buffer $sink]} {
-        lappend queue [[$sink findITerm Y] getNet]
+      if {[passes $sink]} {
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
       } else {
         lappend sinks $iterm
       }

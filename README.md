@@ -54,6 +54,36 @@ command's reports, extracted, one corner a session.
 | Own checks | pass, and reject their bad inputs | final check (floorplan, SLVT, scan chains) 71 of 71 and scan shift through all eight chains pass on this build; four-state simulation and the placed checks pass in CI; each check rejected its bad input at 1.0 | ECO check 15 of 15 passes on this build, and rejected a banned cell at 1.0 | runs/release_1_0_1.rst, runs/signoff_release.rst, runs/eco_release.rst |
 | Releases | `signoff run --release` on both | 1.0 (8db452e) and 1.0.1 pass | both pass | runs/signoff_release.rst, runs/release_1_0_1.rst |
 
+### Release 1.1, in progress: hold buffers recovered at the clock tree
+
+Main's flow now reorders the scan chains on the clock tree (flow/scan_reorder.tcl,
+runs/hold_census.rst), so `make` at main builds the 1.1 candidate and no longer
+the layout of 1.0. The 1.1 candidate is not signed off: its first `make
+signoff`, from a clean checkout of ec8885a in an empty build folder, failed
+the electrical check in both configurations (data slew at FF over 0.32 ns on
+7 and 12 pins), the clocks check in the ECO (clock pin slew at TT 60.5 ps
+against 60 ps on 3 pins) and the record check (runs/release_1_1_first.rst).
+These items are listed in signoff/pending. Until 1.1 signs off, the released
+layout is 1.0's, built from 88d25c5.
+
+| Figure | 1.0 (8db452e, as rebuilt at 1.0.1) | 1.1 candidate (ec8885a) |
+|---|---|---|
+| Hold buffers, tree stage at FF + repair rounds (target at most 3,000) | 6,682 + 146 = 6,828 | 2,559 + 32 = 2,591, and 5 on the reset synchronizers in both |
+| Hold endpoints below the 8 ps aim at FF on the tree's database | 5,080, -27,961 ps | 1,850, -11,655 ps |
+| Setup at SS, func, frozen (at least +16.4 ps, aim +40) | +16.4 ps | +25.3 ps |
+| Setup at SS, func, ECO | +15.4 ps | +14.4 ps |
+| Hold, func and shift, SS / TT / FF, frozen | +14.3 / +7.5 / +3.4 ps | +15.4 / +9.9 / +0.8 ps |
+| Hold, SS / TT / FF, ECO | +13.9 / +7.9 / +4.8 ps | +16.5 / +11.1 / +2.4 ps |
+| Standard cells placed, frozen | 69,674 | 65,586 |
+| Standard-cell area, frozen | 10,673.7 um2 | 10,384.9 um2 |
+| Leakage, frozen | 1.65 mW | 1.65 mW |
+| Total power at the workload's activity, frozen | 101.9 mW | 101.9 mW |
+| Wire, vias, frozen | 504,482 um, 742,882 | 524,570 um, 736,348 |
+| Detailed routing at 12 threads | 1 h 10 min | 48 min 50 s |
+| Repair rounds and their routing session | 38 min | 17 min |
+| `make signoff` from a clean checkout | 7 h 19 min, parts in sequence | 2 h 31 min, parts side by side |
+| Sign-off | SIGNOFF PASS, both | SIGNOFF FAIL, both: electrical (slew at FF), clocks (ECO, slew at TT), record |
+
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
@@ -156,6 +186,8 @@ folder before the first run.
 | `make eco` | the kit-update ECO on a copy of the frozen routed database (`build/eco`): timing with the updated kit, repair rounds one corner a session, one routing session (resumed as in `fix`), GDS and timing at every corner |
 | `make check-eco`, `check-eco-case` | the ECO's own check (no banned cell, SRAMs as frozen, SLVT at most 28%) on the ECO database, and on the frozen one, which it must reject |
 | `make signoff` | every stage to the GDS and the updated kit, then side by side `signoff run` and every own check on the frozen block, and the ECO followed by `signoff run` on its configuration and its own checks, outside CI (hours). Each part keeps its log, start, end and status in `build/flow/signoff_logs/`, and the closing table of the parts (also in `times.txt` there) fails the target if any part did not pass |
+| `make hold-census`, `hold-census-case` | hold census at FF on the tree stage's database before and after the scan reorder, by class (runs/hold_census.rst), and the census run on a database without a tree, which it must refuse |
+| `make hold-buffers`, `hold-buffers-case` | hold buffers by the class of endpoint that they serve, after the tree stage's repair and on the final database, and the trace run on a database without hold buffers, which must fail |
 | `make signoff-case` | two own checks run as parts of `make signoff`, one of them on a bad netlist, so that the table must fail on that part alone |
 | `make picture` | the routed layout picture |
 | `make handoff` | the hand-off views of the frozen block and of its ECO (doc/integration.rst) |
