@@ -161,11 +161,11 @@ start from:
    other                 0      0         0         -         -          -        -        -
    all                1850    957       893            -11654.9   -22322.6
 
-The reorder changes only the SI nets and, through legalization around the
-112 new hop buffers, a few cell places, so the data, SRAM and input-port
-classes move only by those places (data_across 979 -> 700: the endpoints
-where a scan and a data path shared a hold miss are counted once, in the
-first class that the timer reports).
+The reorder changes the SI nets and, through legalization around the 112
+new hop buffers, a few cell places. Each flop's QN drives its data fanout as
+well as the next SI, so a longer SI wire also slows the QN edge into the
+data paths; that is the likely reason why data_across fell from 979 to 700
+(not traced path by path).
 
 Hold buffers by class
 ---------------------
