@@ -206,7 +206,32 @@ classes that keep buffers and their causes:
   (2,235 of them), where a run's flops span more leaves than can be walked
   without crossing.
 
-Not done: the repair margin was left at 8 ps on placement estimates and 5
-ps on the routed database; the change that extraction makes to hold at FF
-was not yet measured on these databases. A slower delay cell for the input
-ports and SRAM inputs was not tried.
+The repair margin
+-----------------
+
+What extraction moves hold by at FF was measured on the first build of 1.1
+(the 1.0 databases did not survive the machine's replacement): the hold
+slack of every endpoint on the tree stage's repaired database with placement
+estimates (4_cts.odb, scripts/hold_shift.tcl) against the final database with
+its extracted SPEF, leaving out the 16 endpoints whose fan-in the repair
+rounds changed (runs/excerpts/hold_shift_ff.txt, scripts/hold_shift.py). Over
+the 19,725 endpoints below +30 ps on estimates, extracted minus estimated
+slack is +0.1 ps at the median, -3.8 ps at the 5th percentile, -7.7 ps at
+the 1st and -15.1 ps at the worst; SI pins move least (1st percentile -3.3
+ps), D pins more (-8.9) and SRAM inputs most (-11.5). Both clock arrivals
+fall by about 9 to 10 ps with extracted wires, and their difference is what
+moves hold.
+
+The script's sweep replays the tree stage's repair at other margins with the
+measured change per endpoint: at 8 ps no endpoint ends below 0 ps (worst
++0.8 ps, the sign-off's +0.757 ps at FF), at 6 ps one does (-1.2 ps) and 17
+below +5 ps, at 4 ps one and 43, at 0 ps 24 and 270. The margin of the tree
+stage stays at 8 ps: it is the smallest that leaves the repair rounds on the
+routed database nothing below 0 ps, and every 2 ps less adds endpoints that
+the rounds would then repair on extracted wires, each with a routing
+change. The rounds keep 5 ps, which covered every miss they met (32 buffers
+in the fast round).
+
+Not done: a slower delay cell for the input ports and SRAM inputs was not
+tried; the kit's dedicated hold cells are the HB*xp67 cells, which the
+project's ban on ``*xp*`` cells keeps out.
