@@ -13,8 +13,11 @@ set out_dir $::env(FIX_DIR)
 set round $::env(FIX_ROUND)
 set step $::env(FIX_STEP)
 set prefix $::env(FIX_PREFIX)
-if {$step ni {setup hold}} {
-  error "route fix: FIX_STEP must be setup or hold, not $step"
+if {$step ni {setup hold clock}} {
+  error "route fix: FIX_STEP must be setup, hold or clock, not $step"
+}
+if {$step eq "clock" && [info exists ::env(KIT_UPDATE_DIR)] && $::env(KIT_UPDATE_DIR) ne ""} {
+  error "route fix: the clock round belongs to the frozen flow, and the ECO may not touch the tree"
 }
 read_db $::env(FIX_IN)
 source flow/routed_kit.tcl
@@ -111,7 +114,62 @@ rename design_is_routed design_is_routed_kit
 proc design_is_routed {args} {
   return 0
 }
-if {$step eq "setup"} {
+if {$step eq "clock"} {
+  # Clock leaf slew
+  # The kit update adds 10% to the capacitance of M2 to M5, which took one
+  # leaf from 57.4 ps to 60.5 ps of clock pin slew at TT, over the 60 ps
+  # limit, in the first build of release 1.1; the ECO may not touch the tree.
+  # So the frozen block keeps its leaves at 54 ps or less at this round's
+  # corner (TT): the driver of a leaf over that aim becomes the next larger
+  # buffer, which keeps its pins and the tree's structure.
+  set aim 54.0
+  set larger {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  set upsized 0
+  foreach clock_net [$block getNets] {
+    # Leaves of the tree builder only; the gated branches' feeds are landed
+    # on their delays by flow/cts.tcl and keep their cells.
+    if {![string match clknet_* [$clock_net getName]]} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      # Clock pins of registers and latches, as the sign-off's clock slew
+      # counts them; clock gates and SRAMs are left to the electrical limits.
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $worst <= $aim} {
+      continue
+    }
+    set name [[$driver getMaster] getName]
+    set flavor [string index $name end]
+    set base [regsub {_[LRS]L?$} $name _R]
+    set index [lsearch -exact $larger $base]
+    if {$index < 0 || $index == [llength $larger] - 1} {
+      puts "$prefix clock: [$clock_net getName] at [format %.1f $worst] ps, driver $name has no larger buffer here"
+      continue
+    }
+    set bigger [$db findMaster [regsub {_R$} [lindex $larger $index+1] _$flavor]]
+    if {$bigger eq "NULL" || [$bigger getName] in $banned_cells} {
+      set bigger [$db findMaster [lindex $larger $index+1]]
+    }
+    puts "$prefix clock: [$clock_net getName] at [format %.1f $worst] ps, [$driver getName] $name -> [$bigger getName]"
+    $driver swapMaster $bigger
+    incr upsized
+  }
+  puts "$prefix clock: $upsized leaf drivers upsized for $aim ps at $kit_corners"
+} elseif {$step eq "setup"} {
   # Setup repair leaves the hold buffers alone. It would otherwise remove
   # them and undo the hold repair of the other corners.
   set hold_buffers [get_cells -quiet {hold* *_hold_*}]
@@ -140,6 +198,16 @@ if {$step eq "setup"} {
     close $handle
   }
   puts "$prefix: hold repair kept off [llength $critical] nets into setup-critical endpoints"
+  # Slew at FF
+  # The FF Liberty gives input pins about a fifth more capacitance than SS,
+  # so on a long, wire-dominated net the slew at FF exceeds the slow corner's,
+  # which the setup round repairs. In the first build of release 1.1 one
+  # BUFx10 net of 54 pins reached 331 ps at FF against 320 ps, while this
+  # round, which saw it without wires and loaded by span, put it at 272 ps.
+  # The fast round therefore repairs slew at its corner with a margin of 20%.
+  if {$kit_corners eq "fast"} {
+    repair_design -slew_margin 20 -cap_margin 10
+  }
   repair_timing -hold -hold_margin 5
   foreach net $critical {
     $net setDoNotTouch 0

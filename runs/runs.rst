@@ -370,3 +370,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0
      - 17,128
      - release_1_1_first.rst
+   * - release 1.1, second build: clock round and slew repair at FF in the fix stage, frozen block and ECO
+     - flow of this record's commit, fix stage rerun from the first build's routed database
+     - routed, GDS, sign-off (frozen: open electrical; ECO: open electrical)
+     - +25.0 (SS, sign-off); ECO see record
+     - 0
+     - +0.8 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0
+     - 17,127
+     - release_1_1_second.rst

@@ -63,7 +63,7 @@ signoff`, from a clean checkout of ec8885a in an empty build folder, failed
 the electrical check in both configurations (data slew at FF over 0.32 ns on
 7 and 12 pins), the clocks check in the ECO (clock pin slew at TT 60.5 ps
 against 60 ps on 3 pins) and the record check (runs/release_1_1_first.rst).
-These items are listed in signoff/pending. Until 1.1 signs off, the released
+A second build (runs/release_1_1_second.rst) adds a clock round to the fix stage, which cleared the ECO's clock slew (45.5 ps at TT in the frozen block) and, with a new record, the record check; the data slew at FF on one bank-0 net stays open in both configurations and is the one item in signoff/pending. Until 1.1 signs off, the released
 layout is 1.0's, built from 88d25c5.
 
 | Figure | 1.0 (8db452e, as rebuilt at 1.0.1) | 1.1 candidate (ec8885a) |
