@@ -139,7 +139,7 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.inputs
 # then one routing session for what the rounds changed, in passes with a rule
 # check after each (flow/fix_session.sh, which goes on from the last finished
 # step when a run was stopped)
-FIX_STEPS := 5_1_fix_clock:typical:clock 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
+FIX_STEPS := 5_0_fix_slew:fast:slew 5_1_fix_clock:typical:clock 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
   5_4_fix_hold_typical:typical:hold 5_5_fix_hold_slow:slow:hold
 FIX_ENV = KIT_UPDATE_DIR= FIX_DIR=$(FLOW_DIR) FIX_PREFIX=fix
 fix: $(FLOW_DIR)/5_fix.odb

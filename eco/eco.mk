@@ -5,12 +5,13 @@ ECO_START ?= $(FLOW_DIR)/6_final.odb
 ECO_CORES ?= 8
 ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 
-# Repair rounds, one corner a session: setup at the slow corner, hold at the
-# fast, typical and slow corners, then setup again. They route nothing, and
+# Repair rounds, one corner a session: data slew at the fast corner on the
+# extracted wires, setup at the slow corner, hold at the fast, typical and
+# slow corners, then setup again. They route nothing, and
 # one routing session after them routes what they changed
 # (flow/route_fix.tcl and flow/route_fix_route.tcl, as in the fix stage, with
 # the updated kit).
-ECO_ROUNDS := 1_setup_slow:slow:setup 2_hold_fast:fast:hold 3_hold_typical:typical:hold \
+ECO_ROUNDS := 0_slew_fast:fast:slew 1_setup_slow:slow:setup 2_hold_fast:fast:hold 3_hold_typical:typical:hold \
   4_hold_slow:slow:hold 5_setup_slow:slow:setup
 ECO_CORNERS := slow typical fast
 ECO_ENV = KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) FIX_DIR=$(ECO_DIR) FIX_PREFIX=eco

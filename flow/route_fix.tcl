@@ -13,8 +13,8 @@ set out_dir $::env(FIX_DIR)
 set round $::env(FIX_ROUND)
 set step $::env(FIX_STEP)
 set prefix $::env(FIX_PREFIX)
-if {$step ni {setup hold clock}} {
-  error "route fix: FIX_STEP must be setup, hold or clock, not $step"
+if {$step ni {setup hold clock slew}} {
+  error "route fix: FIX_STEP must be setup, hold, clock or slew, not $step"
 }
 if {$step eq "clock" && [info exists ::env(KIT_UPDATE_DIR)] && $::env(KIT_UPDATE_DIR) ne ""} {
   error "route fix: the clock round belongs to the frozen flow, and the ECO may not touch the tree"
@@ -169,10 +169,124 @@ if {$step eq "clock"} {
     incr upsized
   }
   puts "$prefix clock: $upsized leaf drivers upsized for $aim ps at $kit_corners"
+} elseif {$step eq "slew"} {
+  # Data slew on extracted wires
+  # This round comes first, while every net still has the wires that the
+  # router gave it, so that the extracted resistance is seen; later rounds
+  # see a net that they changed as a lumped load, with no wire resistance.
+  # In the first build of release 1.1 one BUFx10 net of 54 pins in bank 0
+  # reached 0.331 ns at FF (0.344 ns with the updated kit) against the
+  # Liberty's 0.32 ns, while the fast round, which saw it without wires,
+  # put it at 272 ps and left it. The FF Liberty gives input pins about a
+  # fifth more capacitance than SS, so such a net is worst at FF.
+  # A data net whose worst load pin is over the aim at this round's corner
+  # is split: its loads farther from the driver than the median go to a new
+  # buffer at their centroid, and the driver keeps the near half and the
+  # buffer. The aim, 80% of the limit, leaves room for the router's new
+  # wires on the split nets and for the updated kit's 10% more capacitance.
+  set limit 320.0
+  set aim [expr {0.8 * $limit}]
+  set dbu [$block getDbUnitsPerMicron]
+  set over {}
+  foreach net [$block getNets] {
+    if {![wired_net $net] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"
+            || ([$master isSequential] && [[$iterm getMTerm] getName] in {CLK CLKN GCLK})} {
+          set clocked 1
+        }
+        lappend loads $iterm
+      }
+    }
+    if {$clocked || [llength $loads] < 2} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "NULL" && $pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst > $aim} {
+      lappend over [list $net $driver $loads $worst]
+    }
+  }
+  puts "$prefix slew: [llength $over] data nets over [format %.0f $aim] ps at $kit_corners"
+  set split 0
+  foreach entry $over {
+    lassign $entry net driver loads worst
+    if {$driver ne ""} {
+      lassign [$driver getAvgXY] found dx dy
+      if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    } else {
+      set bterm [lindex [$net getBTerms] 0]
+      if {$bterm eq ""} {
+        puts "$prefix slew: [$net getName] has no driver, left as it is"
+        continue
+      }
+      set box [$bterm getBBox]
+      set dx [$box xCenter]
+      set dy [$box yCenter]
+    }
+    set placed {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend placed [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set placed [lsort -real -index 0 $placed]
+    set far [lrange $placed [expr {[llength $placed] / 2}] end]
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach item $far {
+      lassign $item distance iterm x y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $far] / $dbu}]
+    set cy [expr {$sy / [llength $far] / $dbu}]
+    set flavor L
+    if {$driver ne ""} {
+      set driver_master [[[$driver getInst] getMaster] getName]
+      if {[regexp {_(R|L)$} $driver_master -> flavor_found]} {
+        set flavor $flavor_found
+      }
+    }
+    set cell BUFx6f_ASAP7_75t_$flavor
+    if {$cell in $banned_cells} {
+      set cell BUFx6f_ASAP7_75t_R
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $cx $cy] \
+      -buffer_name slew_split -net_name slew_split_net
+    puts [format "%s slew: %s at %.1f ps, %d of %d loads from %.1f um on to %s at (%.1f, %.1f) um" \
+      $prefix [$net getName] $worst [llength $far] [llength $loads] \
+      [expr {[lindex $far 0 0] / double($dbu)}] $cell $cx $cy]
+    incr split
+  }
+  puts "$prefix slew: $split nets split at $kit_corners"
 } elseif {$step eq "setup"} {
   # Setup repair leaves the hold buffers alone. It would otherwise remove
-  # them and undo the hold repair of the other corners.
-  set hold_buffers [get_cells -quiet {hold* *_hold_*}]
+  # them and undo the hold repair of the other corners. The slew round's
+  # buffers are kept the same way.
+  set hold_buffers [get_cells -quiet {hold* *_hold_* slew_split*}]
   if {[llength $hold_buffers]} {
     set_dont_touch $hold_buffers
   }
