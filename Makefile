@@ -168,6 +168,39 @@ floorplan-case: $(FLOW_DIR)/3_place.odb
 	  echo "floorplan check failed, but not on the moved SRAM"; exit 1; \
 	fi
 
+# Outline, rows, SRAM places, power grid, pins and pin order of a database
+# against release 1.0's (tests/cases/release_1_0_layout.txt and
+# release_1_0.pins, written by scripts/layout_dump.tcl and
+# scripts/pin_order.tcl from the power-grid stage of 1.0's commit 88d25c5).
+# The ECO keeps the frozen block's pins, outline and SRAM places (signoff's
+# frozen check and make check-eco), so the frozen block is compared here.
+LAYOUT_REF := tests/cases/release_1_0
+LAYOUT_DB ?= $(FLOW_DIR)/6_final.odb
+LAYOUT_OUT ?= $(FLOW_DIR)/layout_compare
+.PHONY: layout-compare layout-compare-case
+layout-compare: $(LAYOUT_DB)
+	LAYOUT_DUMP_DB=$(LAYOUT_DB) LAYOUT_DUMP_OUT=$(LAYOUT_OUT).txt \
+	  $(OPENROAD) -log $(LAYOUT_OUT)_dump.log scripts/layout_dump.tcl
+	PIN_ORDER_DB=$(LAYOUT_DB) PIN_ORDER_OUT=$(LAYOUT_OUT).pins \
+	  $(OPENROAD) -log $(LAYOUT_OUT)_pins.log scripts/pin_order.tcl
+	status=0; \
+	diff <(grep -v '^#' $(LAYOUT_REF)_layout.txt) <(grep -v '^#' $(LAYOUT_OUT).txt) || status=1; \
+	diff <(grep -v '^#' $(LAYOUT_REF).pins) <(grep -v '^#' $(LAYOUT_OUT).pins) || status=1; \
+	if ((status)); then echo "FAIL layout-compare: $(LAYOUT_DB) differs from release 1.0"; exit 1; fi
+	echo "layout-compare: outline, rows, $$(grep -c '^macro' $(LAYOUT_OUT).txt) SRAM places, $$(grep -c '^grid' $(LAYOUT_OUT).txt) grid layers and $$(grep -vc '^#' $(LAYOUT_OUT).pins) pins of $(LAYOUT_DB) equal release 1.0's"
+
+# The comparison run on a database with one SRAM moved, which it must reject
+layout-compare-case: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) -log $(FLOW_DIR)/case_moved_sram.log tests/cases/moved_sram.tcl
+	if $(MAKE) --no-print-directory layout-compare LAYOUT_DB=$(FLOW_DIR)/case_moved_sram.odb \
+	    LAYOUT_OUT=$(FLOW_DIR)/layout_compare_case > $(FLOW_DIR)/layout_compare_case.log 2>&1; then \
+	  echo "layout comparison accepted a moved SRAM"; exit 1; \
+	elif grep -q '^> macro u_bank0.g_way.*2.*u_sram' $(FLOW_DIR)/layout_compare_case.log; then \
+	  echo "layout comparison rejected the moved SRAM, as it must"; \
+	else \
+	  cat $(FLOW_DIR)/layout_compare_case.log; echo "layout comparison failed, but not on the moved SRAM"; exit 1; \
+	fi
+
 # Four-state simulation of the synthesized netlist in Icarus
 four-state: $(FLOW_DIR)/1_synth.odb
 	scripts/four_state_sim.sh
