@@ -578,6 +578,23 @@ logic that serves no function. Neither changed the RTL or the layout.
        (runs/release_1_1_first.rst) the floorplan check's trace of all eight
        chains on the routed database against the new list and the scan shift
        simulation of the routed netlist
+   * - DR-31
+     - The plan leaves the clock leaves' slew to the tree builder with the
+       installed kit, and the kit-update ECO may not touch the clock tree.
+       The update's 10% more capacitance on M2 to M5 then takes a leaf that
+       is near the 60 ps clock pin limit over it: in the first build of 1.1
+       one leaf of ``u_tracker.g_mapping[4]`` had 57.4 ps at TT in the frozen
+       block and 60.5 ps in the ECO, which failed the ECO's clocks check.
+     - major (clock tree)
+     - A change to the clock structure: the fix stage's first rounds on the
+       routed database include a clock round at TT in which the driver of
+       every leaf whose register or latch clock pins exceed 54 ps becomes
+       the next larger buffer of the same footprint class (flow/route_fix.tcl,
+       step ``clock``); the tree's topology, its sinks and the gated branches'
+       feeds are kept.
+     - the ECO's clocks check in the release run of 1.1
+       (runs/release_1_1.rst), after the first build's failing case
+       (runs/release_1_1_first.rst)
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -307,12 +307,45 @@ check on each routed database.
      - ECO
    * - VDD
      - 18.9 mV (3%)
-     - 11.6 mV (1.66%) (runs/signoff_release.rst)
-     - 11.6 mV (1.66%) (runs/eco_release.rst)
+     - 11.6 mV (1.66%) (release 1.1, runs/release_1_1.rst)
+     - 11.6 mV (1.66%) (release 1.1)
    * - VSS
      - 18.9 mV (3%)
      - 10.6 mV (1.52%)
      - 10.6 mV (1.52%)
+
+Release 1.1: what changed for chip integration
+-----------------------------------------------
+
+Release 1.1 reorders the scan chains on the clock tree and changes the
+repair on the routed database (runs/release_1_1.rst); the RTL, the
+constraints, the floorplan and the power grid are those of 1.0. For the
+chip:
+
+- Pins, pin order, outline, SRAM places and the power grid: unchanged.
+  ``make layout-compare`` found the frozen block's outline, rows, 12 SRAM
+  places, every supply net's shapes on all 18 grid layers and all 700 pins
+  equal to 1.0's, and the pin files that ``make handoff`` wrote for the
+  frozen block and the ECO equal each other and 1.0's. The LEF abstracts of
+  both are equal, so the abstract of 1.0 still describes the block; the pin
+  table above stands.
+- Port budgets, clocks, resets and supplies: unchanged.
+- Scan: the eight chains keep their ports, lengths, flop sets and lockup
+  latches, but the order of the flops inside each chain is new
+  (``4_scan_chains.txt`` beside the flow's databases). Test patterns made
+  for 1.0's netlist do not apply to 1.1's; patterns must be made from 1.1's
+  netlist.
+- Netlists, SPEF and timing views: all new, and 1.0's must not be mixed
+  with 1.1's layout. The block has 65,600 standard cells placed (1.0:
+  69,674), mostly from 4,000 fewer hold buffers. The mean arrival of
+  ``clk`` at the block's registers in sign-off is 383.4 ps at SS, 283.8 ps
+  at TT and 228.1 ps at FF; the Liberty views carry the insertion delay
+  that the chip must allow for.
+- Hold inside the block at FF is thinner than at 1.0: +0.1 ps in the frozen
+  block and +2.6 ps in the ECO, on paths from the ``l2_wr_*`` and
+  ``l2_rd_*`` inputs to their skid registers (1.0: +3.4 and +4.8 ps). It is
+  met with the budgets' minimum outside delay of 0 on every port, as
+  before.
 
 Hand-off views
 --------------
@@ -322,8 +355,8 @@ Hand-off views
 ``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
 for one of them. Each is read from a finished database and never starts a
 flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
-``make handoff FLOW_DIR=build/flow ECO_DIR=build/eco`` wrote every view
-below for both, from the signed-off frozen database and its signed-off ECO
+``make handoff`` wrote every view below for both, from the signed-off
+frozen database of release 1.1 and its signed-off ECO
 (database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
 and FF, and the SDC of both modes).
 
@@ -401,36 +434,41 @@ setup, hold, slew and capacitance with allowed cells only, one corner a
 round, legalizes only the new and resized cells, and routes the nets that
 changed in one session.
 
-What the ECO changed, on the frozen database of the release
-(runs/eco_release.rst): the update cost 31.8 ps of setup at SS (from +16.4
-ps to -15.4 ps); the frozen database held no banned instance; its setup
-round at SS reported 3 cells new or resized and its hold round at FF 32, and
-against the frozen database the ECO has 35 cells added and two swapped to
-another threshold voltage, none moved or removed. Pins, pin
-order, outline, ports, logic and clock tree are unchanged (sign-off's frozen
-check), so the LEF outline, the pins and the supply straps are the same in
-both hand-off folders; the Liberty views and SPEF differ.
+What the ECO changed, on the frozen database of release 1.1
+(runs/release_1_1.rst): with the updated kit, the ECO's own timing of the
+frozen database read -0.8 ps of setup at SS on 5 endpoints (build/eco
+0_before_slow.log; sign-off read +25.0 ps with the installed kit); the
+frozen database held no banned instance; the slew round at FF found no net
+over its aim, the setup round at SS swapped one cell to another threshold
+voltage and the hold round at FF inserted 10 hold buffers. Against the
+frozen database the ECO has 10 cells added and one swapped to another
+threshold voltage, none moved, resized or removed. Pins, pin order, outline,
+ports, logic and clock tree are unchanged (sign-off's frozen check), so the
+LEF outline, the pins and the supply straps are the same in both hand-off
+folders; the Liberty views and SPEF differ. At release 1.0 the update cost
+31.8 ps of setup at SS and the ECO added 35 cells and swapped two
+(runs/eco_release.rst).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Change
+   * - Change (release 1.1)
      - Frozen block
      - ECO
    * - banned cells placed
      - 0
      - 0
    * - standard cells placed
-     - 69,674
-     - 69,709
+     - 65,600
+     - 65,610
    * - worst setup slack at SS (ps)
-     - +16.4 (installed kit)
-     - +15.4 (updated kit)
+     - +25.0 (installed kit)
+     - +14.7 (updated kit)
    * - worst hold slack at FF (ps)
-     - +3.4 (installed kit)
-     - +4.8 (updated kit)
+     - +0.1 (installed kit)
+     - +2.6 (updated kit)
    * - SLVT share
-     - 5.7%
-     - 5.7%
+     - 6.1%
+     - 6.1%
 

@@ -780,45 +780,60 @@ capacitance goes up by 10% on M2 to M5 in both the estimation values
 Status
 ------
 
-Release 1.1 is in progress: the scan chains are reordered on the clock tree
-(review row DR-30), which brings the hold buffers from 6,828 to 2,591 and the
-setup slack at SS to +25.3 ps in its first build, but that build is not yet
-signed off (runs/release_1_1_first.rst). The table below is release 1.0's.
+Release 1.1 (commit 4df22bd) is the released layout. It reorders the scan
+chains on the clock tree (review row DR-30), keeps each clock leaf at 54 ps
+of slew or less at TT so that the kit update leaves it within its limit
+(DR-31), and splits the data nets that are over 80% of the slew limit at FF
+on the routed database. One ``make signoff`` from a clean checkout of that
+commit gave SIGNOFF PASS for the frozen block and for its kit-update ECO
+(runs/release_1_1.rst): hold buffers 2,611 against 1.0's 6,828, setup at SS
++25.0 ps in the frozen block, hold at FF +0.1 ps. The floorplan, pins and
+power grid are 1.0's.
 
 The figures above were derived by hand before layout. Release 1.0 measured
 them on the frozen block, built by make from one commit's files and signed
 off by ``signoff run --release`` (runs/signoff_release.rst), and on its
-kit-update ECO (runs/eco_release.rst). Figures through an SRAM rest on the
-macros' typical-only views and are estimates.
+kit-update ECO (runs/eco_release.rst); release 1.1 measured them again on
+its own build. Figures through an SRAM rest on the macros' typical-only
+views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 28 18 27 27
 
    * - Figure
      - Derived here
      - Measured at release 1.0
+     - Measured at release 1.1
    * - hit latency, throughput
      - 7 cycles, 2 requests a cycle
      - 7 cycles and 2.0 in the workload run
+     - the same
    * - synthesized cells
      - about 63,000
      - 62,290, and 69,674 placed after the clock tree and hold repair
+     - 62,290, and 65,600 placed
    * - die and starting utilization
      - 354.186 x 88.560 um, 53%
      - the same die, 52.90%, and 59.6% after routing
+     - the same die, 52.90%, and 58.6% after routing
    * - setup slack at SS, func
      - 40 ps kept at freeze
      - +16.4 ps, so the aim was not reached
+     - +25.0 ps, so the aim is still not reached
    * - cost of the kit update at SS
      - about 13 ps on the longest wire
      - 31.8 ps on the worst path, closed by the ECO to +15.4 ps
+     - the ECO's own timing read -0.8 ps with the update, closed to +14.7 ps in sign-off
    * - IR drop, VDD and VSS
      - within 18.9 mV each
      - 11.6 mV (1.66%) and 10.6 mV (1.52%)
+     - the same
    * - port budgets
      - inside parts in the table above
      - every port met at every corner in both modes
+     - the same
    * - power, func
      - 40 mW of macros at full load
      - 101.9 mW in total, 80.3 mW of it the SRAMs' figures
+     - 101.9 mW, 80.3 mW of it the SRAMs' figures

@@ -380,3 +380,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0
      - 17,127
      - release_1_1_second.rst
+   * - release 1.1, ``make signoff`` from a clean checkout with the slew round at FF: frozen block
+     - 4df22bd
+     - routed, GDS, sign-off (PASS)
+     - +41.7 after the tree's repair (OpenROAD); +25.0 (SS, sign-off)
+     - 0
+     - +0.1 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0
+     - 17,128
+     - release_1_1.rst
+   * - kit-update ECO on that database, same run
+     - 4df22bd
+     - routed, GDS, sign-off (PASS)
+     - +14.7 (SS, sign-off, updated kit)
+     - 0
+     - +2.6 (FF, sign-off, updated kit)
+     - 0
+     - 0 (router); deck 0
+     - 17,128
+     - release_1_1.rst
