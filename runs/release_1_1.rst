@@ -186,8 +186,30 @@ Counted by the centres of each window's shapes, 24 of seed 7's windows are
 among the default draw's, so the two draws judged 106 distinct windows of
 the 324 in each configuration; the other 218 were not run.
 
-Release runs
-------------
+Record and release runs
+-----------------------
 
-``signoff run ... --release --record`` on both configurations of this build
-folder: see the end of this record.
+On the same build folder, ``--record`` and ``--release`` cannot be given
+together, so the record came first: ``signoff run signoff/amiens_rmu.toml
+-D flow=build/flow --record -j 7`` and ``signoff run
+signoff/amiens_rmu_eco.toml -D frozen=build/flow -D eco=build/eco --record
+-j 7``, side by side (20:46 to 21:06), both SIGNOFF PASS. Against the second
+build's record they moved cell area and wire by less than 0.1%, the frozen
+block's hold from +0.763 to +0.104 ps and the ECO's setup from +14.705 to
++14.658 ps (runs/signoff.csv). Then the same two runs with ``--release`` in place of ``--record``
+(21:12 to 21:32, about 20 minutes each, side by side)::
+
+    SIGNOFF PASS amiens_rmu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS amiens_rmu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both report.json files give verdict PASS, release true and no check not
+run. The full verdict lists are in runs/excerpts/release_1_1_frozen.txt and
+runs/excerpts/release_1_1_eco.txt.
+
+Own checks' bad-input cases outside ``make signoff``, on this build folder:
+``make hold-buffers-case`` (refused the database without hold buffers),
+``make signoff-case`` (the table failed on the four-state part alone) and
+``make layout-compare-case`` (rejected the moved SRAM), each as it must.
+
+CI (``.ci/run`` with an empty HOME on a clean clone of 262668e, whose flow
+is that of 4df22bd) passed in 24 min 7 s, beside the record runs.
