@@ -592,9 +592,9 @@ logic that serves no function. Neither changed the RTL or the layout.
        the next larger buffer of the same footprint class (flow/route_fix.tcl,
        step ``clock``); the tree's topology, its sinks and the gated branches'
        feeds are kept.
-     - the ECO's clocks check in the release run of 1.1
-       (runs/release_1_1.rst), after the first build's failing case
-       (runs/release_1_1_first.rst)
+     - the ECO's clocks check in the release run of 1.1: 48.1 ps at TT in
+       the ECO, 45.5 ps in the frozen block (runs/release_1_1.rst), after
+       the first build's failing case (runs/release_1_1_first.rst)
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next
