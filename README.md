@@ -91,7 +91,7 @@ configuration: `signoff run signoff/amiens_rmu.toml -D flow=build/flow
 --release` and `signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow
 -D eco=build/eco --release`, SIGNOFF PASS both (29 and 30 checks,
 runs/release_1_1.rst). CI (`.ci/run` with an empty HOME on a clean clone)
-passed in 24 min 7 s at 262668e, beside the record runs.
+passed in 24 min 7 s at 262668e, beside the record runs, and in 16 min 8 s at a6fa97b on an otherwise idle machine.
 
 Release 1.1 answers the hold buffers of 1.0: 5,080 endpoints at FF sat
 below the tree stage's hold aim, most of them scan inputs fed across clock
