@@ -17,6 +17,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The SDC picks the register that carries the port budgets by its clock
+# arrival when it is read, so it is read again on the estimated clock wires.
+read_constraints
+
 # Before
 puts "repair $step at $corner, before:"
 report_worst_slack -max -digits 1

@@ -97,12 +97,20 @@ proc net_span {net} {
 # pins' half-perimeter times the signal wire capacitance of the estimation
 # values as a lumped load. A database without any routed wires is timed on
 # placement estimates, the clock on M5 as in the tree stage.
+#
+# The SDC is read again once the parasitics are in, because it hangs every
+# input delay on the register nearest the mean clock arrival, picked by the
+# arrivals of the moment. Read on bare clock wires only, it picked another
+# register than sign-off does on its extraction, one whose early arrival at
+# FF was 6.1 ps later, so the rounds read the input ports' hold 6.1 ps looser
+# than sign-off and left the L2 inputs at +0.1 ps where they aimed at 5.
 set signal_wire_cap 0.0
 proc load_parasitics {block spef} {
   if {![design_has_wires $block]} {
     puts "routed session: no routed wires, placement estimates"
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+    read_constraints
     return
   }
   # The extractor orders every wire it reads and drops the detailed router's
@@ -136,6 +144,7 @@ proc load_parasitics {block spef} {
   }
   puts [format "routed session: parasitics extracted with %s, %d nets without wires loaded by span at %.3f fF/um" \
     [file tail [file dirname $::rcx_rules]]/[file tail $::rcx_rules] $count $cap_per_um]
+  read_constraints
 }
 
 proc banned_instances {block} {
