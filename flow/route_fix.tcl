@@ -323,6 +323,50 @@ if {$step eq "clock"} {
     repair_design -slew_margin 20 -cap_margin 10
   }
   repair_timing -hold -hold_margin 5
+
+  # Input ports on clk
+  # The SDC hangs their delays on the register nearest the mean clock
+  # arrival. On the 1.1 block several hundred registers lie within 0.25 ps
+  # of the mean, and their early arrivals at FF span 209.1 to 212.5 ps, so
+  # the one that sign-off picks on the final wires is a matter of chance, and
+  # with it 3 ps of these paths' hold. Their cones are repaired once more,
+  # everything else held, with the margin raised by the distance from this
+  # session's pick down to the earliest register within 0.25 ps of the mean.
+  set mean [mean_clock_arrival clk]
+  set picked [get_pins [sta::get_full_name [lindex [at_mean_arrival clk] end]]]
+  set picked_early [get_property $picked arrival_min_rise]
+  set earliest $picked_early
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs(($early + $late) / 2 - $mean) <= 0.25 && $early < $earliest} {
+      set earliest $early
+    }
+  }
+  set extra [expr {$picked_early - $earliest}]
+  puts [format "%s: port reference %s early at %.2f ps, earliest near the mean %.2f ps, inputs aimed %.2f ps higher" \
+    $prefix [get_full_name $picked] $picked_early $earliest $extra]
+  if {$extra > 0.05} {
+    set data_inputs [get_ports -filter "direction == input" {l2_* hbm_* link_* fill_* ce_* scan_in*}]
+    set cone {}
+    foreach pin [get_fanout -from $data_inputs -flat] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set cone [[$iterm getNet] getName] 1
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch] && ![dict exists $cone [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_timing -hold -hold_margin [expr {5 + $extra}]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
   foreach net $critical {
     $net setDoNotTouch 0
   }
