@@ -400,3 +400,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0
      - 17,128
      - release_1_1.rst
+   * - release 1.2, hold margin: fast hold round of the fix stage on 1.1's 5_2_fix_setup.odb, constraints read after the parasitics and the input pass
+     - 50a12f1
+     - fix stage, fast hold round only
+     - +230.6 (FF, round)
+     - 0
+     - +0.8 (FF, corrected session; input ports +12.2)
+     - not run
+     - not run
+     -
+     - hold_margin_1_2.rst
