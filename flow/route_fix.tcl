@@ -58,6 +58,22 @@ proc net_reach {net} {
   return [lsort $reach]
 }
 
+# Wires that no longer reach their pins are removed
+proc unwire_changed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![wired_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::reach_before $name] || [dict get $::reach_before $name] ne [net_reach $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # State before the round
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -103,10 +119,11 @@ if {$step eq "setup"} {
 timing_line $prefix "$round before"
 
 # Repair
-# Nets that repair changes get placement estimates, and the others keep their
-# extracted parasitics. On a routed design repair_timing would take the
-# changed nets to the global router, whose guides from the routed database
-# miss some pins (RSZ-0074), so it is told that the design is not routed.
+# Nets that repair changes, or changes and takes back, get placement
+# estimates, and the others keep their extracted parasitics. On a routed
+# design repair_timing would take the changed nets to the global router,
+# whose guides from the routed database miss some pins (RSZ-0074), so it is
+# told that the design is not routed.
 # Setup, slew and capacitance keep 10 ps and 10% over the extracted figures,
 # and hold 5 ps, for the router's detours around the new cells.
 est::set_parasitics_src placement
@@ -367,6 +384,48 @@ if {$step eq "clock"} {
       $net setDoNotTouch 0
     }
   }
+
+  # Hold again on a fresh extraction
+  # A trial hold buffer that repair_timing takes back (its driver's slew rose
+  # by more than 20%) leaves its net as it was, but the estimator has by then
+  # put a placement estimate in place of the net's extraction for the rest of
+  # the session. The flop's net on writeback_data[14] into the counter SRAM
+  # read 9.6 fF against 6.8 fF extracted, and the path +8.7 ps against
+  # +0.8 ps, so it was left. The changed nets therefore lose their wires now,
+  # the block is extracted again, and hold is repaired once more.
+  set unwired [unwire_changed_nets $block]
+  load_parasitics $block $out_dir/$round.spef
+  puts [format "%s: %d changed nets unwired, worst hold %.2f ps on a fresh extraction" \
+    $prefix $unwired [sta::worst_slack -min]]
+  # On a net with several loads the estimate stays heavier than the
+  # extraction, and the same trial would be taken back again. These nets are
+  # held on the paths still under the aim, so the buffer goes on a
+  # single-load net further along.
+  set path_held {}
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isDoNotTouch]
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        $net setDoNotTouch 1
+        lappend path_held $net
+      }
+    }
+  }
+  puts "$prefix: [llength $path_held] nets with several loads held on the paths under the aim"
+  repair_timing -hold -hold_margin 5
+  foreach net $path_held {
+    $net setDoNotTouch 0
+  }
+  puts [format "%s: worst hold %.2f ps after the second pass" $prefix [sta::worst_slack -min]]
   foreach net $critical {
     $net setDoNotTouch 0
   }
@@ -375,7 +434,7 @@ rename design_is_routed ""
 rename design_is_routed_kit design_is_routed
 
 # Timing after, as the repair sees it: extracted wires, and placement
-# estimates on the nets that it changed
+# estimates on the nets that it changed or tried to change
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -413,17 +472,10 @@ if {[dict size $changed]} {
   check_placement -verbose
 }
 
-# Wires that no longer reach their pins are removed
-set touched 0
-foreach net [$block getNets] {
-  if {![wired_net $net] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $reach_before $name] || [dict get $reach_before $name] ne [net_reach $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
+# Changed nets lose their wires
+set touched [unwire_changed_nets $block]
+if {[info exists unwired]} {
+  incr touched $unwired
 }
 global_connect
 write_db $::env(FIX_OUT)

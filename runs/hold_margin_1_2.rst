@@ -152,18 +152,116 @@ its reference register moved from one at 223.03 ps to one at 220.74 ps. With
 the fast round's 64 more, the block would hold about 2,760 buffers if the rest
 of the flow added what it added in 1.1 (2,611 on the final database).
 
+Hold paths hidden by estimates
+------------------------------
+
+The worst FF hold path left after the fast round is
+``u_bank0.g_counter[1].u_counter.writeback_data[14]`` into the counter
+SRAM's ``wdata_in[14]``, at +0.76 ps in sign-off and in the corrected
+session. The round reads it at +8.7 ps after its repair and leaves it. With
+the estimator's debug output on, the fast round on 5_2_fix_setup.odb shows
+why. ``repair_timing -hold`` put a trial buffer (``hold10306``) between the
+flop's net ``_006260_`` and the hold buffer ``hold8866`` already on the path,
+then took it back through its journal. At FF the setup test cannot fail
+(setup WNS +228 ps), so the trial failed the other test, a rise of more than
+20% in the driver's slew: before the trial the net carried its extraction,
+after it a placement estimate. Taking the buffer back disconnects and
+reconnects ``hold8866/A``, which marks ``_006260_`` for the estimator, and
+from then on the session times it on the estimate::
+
+    extracted   Net _006260_  Wire capacitance: 3.760  Total capacitance: 6.795-7.760
+    after hold  Net _006260_  Wire capacitance: 6.520  Total capacitance: 9.555-10.520
+
+The netlist ends as it began, so the net keeps its wires and the round
+counts it unchanged. The rest of the path is then judged on the heavier net
+and passes, so no other point of it is tried.
+
+flow/route_fix.tcl now takes the wires off the changed nets after the hold
+passes, extracts the block again and reads the SDC (``load_parasitics``),
+and repairs hold once more at the same aim, with the setup-critical nets
+still held. On its own this second pass repeats the trial on ``_006260_``
+and hides the path again, so it also holds the nets with several loads on
+the paths still under the aim, and the buffer goes on a single-load net
+further along (here ``net8865``, after ``hold8866``). The fast round on a
+copy of 1.1's 5_2_fix_setup.odb (4 threads) printed::
+
+    fix: 112 changed nets unwired, worst hold 0.76 ps on a fresh extraction
+    fix: 2 nets with several loads held on the paths under the aim
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    fix: worst hold 5.04 ps after the second pass
+
+The three passes inserted 46, 53 and 2 buffers by RSZ-0032, and the round
+counted 115 cells new or resized. The round outputs were then timed in a
+fresh session, extraction first and SDC after, as sign-off does:
+
+.. list-table:: Fast round on 5_2_fix_setup.odb, fresh session at FF (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - No second pass
+     - Second pass only
+     - Second pass, nets held
+   * - ``u_bank0.g_counter[1].u_sram.u_macro/wdata_in[14]``
+     - +0.76
+     - +0.76
+     - +10.85
+   * - ``u_hot_queue.g_entry[3].value[2]``
+     - +3.39
+     - over +5.29
+     - over +5.31
+   * - ``u_hot_queue.g_entry[7].value[2]``
+     - +3.67
+     - over +5.29
+     - over +5.31
+   * - ``u_hot_queue.g_entry[5].value[2]``
+     - +3.78
+     - over +5.29
+     - over +5.31
+   * - ``u_hot_queue.g_entry[31].value[2]``
+     - +4.24
+     - over +5.29
+     - over +5.31
+   * - Worst FF hold
+     - +0.76
+     - +0.76
+     - +5.04 (``u_csr.aw_addr_held[8]``)
+   * - Buffers in the last pass
+     - none
+     - 1
+     - 2
+
+In the fresh session the SRAM path now runs through the new ``hold10406``::
+
+    6.80   43.95  260.20 ^ u_bank0.g_counter[1].u_counter.writeback_data[14]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+    0.76   20.29  280.50 ^ hold8866/Y (BUFx2_ASAP7_75t_R)
+    4.23   16.80  297.30 ^ hold10406/Y (BUFx2_ASAP7_75t_R)
+    5.65   19.18  316.47 v _065188_/Y (NOR2x1_ASAP7_75t_R)
+           1.08  317.55 v u_bank0.g_counter[1].u_sram.u_macro/wdata_in[14] (fakeregfile_128x64)
+                 306.70   data required time   10.85 slack (MET)
+
+Its two new nets have no wires yet and are loaded by span, so the figure will
+move a little once they are routed. A variant that took the wires off the
+nets of the paths still under the aim, instead of holding them, did not
+help: loaded by span and without resistance, ``_006260_`` read heavy enough
+to lift the path over the aim, and it was not repaired.
+
+The typical and slow hold rounds were then run on the fast round's output.
+Both found no hold violations, unwired nothing and changed no cell. They
+read their own worst hold at +10.24 ps (TT) and +15.97 ps (SS) on the fresh
+extraction, and the slow round read setup WNS +25.5 ps at SS, as the setup
+round had. A fresh FF session on the slow round's output gave the same
+figures as above (worst hold +5.04 ps, ``wdata_in[14]`` +10.85 ps). Each
+hold round now extracts the block twice, which took the idle typical and
+slow rounds to about 150 s at 4 threads.
+
 Not checked
 -----------
 
-No full build ran: the typical and slow rounds, the routing session, the
-final views and sign-off of 1.2 are still to be seen, and the buffer count
-above is an estimate. The worst FF hold path that is left is not an input
-path: ``writeback_data[14]`` into the counter SRAM's ``wdata_in[14]`` reads
-+0.76 ps in sign-off and in the corrected session alike (+2.76 ps on the
-ECO), and the fast round does not repair it. After its repair the round
-judges the nets next to a change on placement estimates, which put the
-driving flop's net at 9.6 fF against 6.8 fF extracted and the path at +8.7
-ps, although the net keeps its wires and its cells. A trial copy of the
-round that took the wires off the changed nets, extracted again and repaired
-once more read +0.76 ps there, found 5 endpoints under +5 ps and added one
-buffer. That re-check is not part of the flow yet.
+No full build ran: the routing session, the final views and sign-off of 1.2
+are still to be seen, and the buffer count above is an estimate. The ECO
+configuration was not run (+2.76 ps on this path before). The setup round has
+the same take-back of trial moves, so its closing figures and its list of
+setup-critical endpoints are read partly on estimates. It was left as it is,
+because sign-off leaves setup at SS well over its 10 ps aim (+25.02 ps
+frozen, +14.66 ps ECO), but this was not measured.
