@@ -58,6 +58,22 @@ proc net_reach {net} {
   return [lsort $reach]
 }
 
+# Wires that no longer reach their pins are removed
+proc unwire_changed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![wired_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::reach_before $name] || [dict get $::reach_before $name] ne [net_reach $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # State before the round
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -103,10 +119,11 @@ if {$step eq "setup"} {
 timing_line $prefix "$round before"
 
 # Repair
-# Nets that repair changes get placement estimates, and the others keep their
-# extracted parasitics. On a routed design repair_timing would take the
-# changed nets to the global router, whose guides from the routed database
-# miss some pins (RSZ-0074), so it is told that the design is not routed.
+# Nets that repair changes, or changes and takes back, get placement
+# estimates, and the others keep their extracted parasitics. On a routed
+# design repair_timing would take the changed nets to the global router,
+# whose guides from the routed database miss some pins (RSZ-0074), so it is
+# told that the design is not routed.
 # Setup, slew and capacitance keep 10 ps and 10% over the extracted figures,
 # and hold 5 ps, for the router's detours around the new cells.
 est::set_parasitics_src placement
@@ -323,6 +340,92 @@ if {$step eq "clock"} {
     repair_design -slew_margin 20 -cap_margin 10
   }
   repair_timing -hold -hold_margin 5
+
+  # Input ports on clk
+  # The SDC hangs their delays on the register nearest the mean clock
+  # arrival. On the 1.1 block several hundred registers lie within 0.25 ps
+  # of the mean, and their early arrivals at FF span 209.1 to 212.5 ps, so
+  # the one that sign-off picks on the final wires is a matter of chance, and
+  # with it 3 ps of these paths' hold. Their cones are repaired once more,
+  # everything else held, with the margin raised by the distance from this
+  # session's pick down to the earliest register within 0.25 ps of the mean.
+  set mean [mean_clock_arrival clk]
+  set picked [get_pins [sta::get_full_name [lindex [at_mean_arrival clk] end]]]
+  set picked_early [get_property $picked arrival_min_rise]
+  set earliest $picked_early
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {abs(($early + $late) / 2 - $mean) <= 0.25 && $early < $earliest} {
+      set earliest $early
+    }
+  }
+  set extra [expr {$picked_early - $earliest}]
+  puts [format "%s: port reference %s early at %.2f ps, earliest near the mean %.2f ps, inputs aimed %.2f ps higher" \
+    $prefix [get_full_name $picked] $picked_early $earliest $extra]
+  if {$extra > 0.05} {
+    set data_inputs [get_ports -filter "direction == input" {l2_* hbm_* link_* fill_* ce_* scan_in*}]
+    set cone {}
+    foreach pin [get_fanout -from $data_inputs -flat] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set cone [[$iterm getNet] getName] 1
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch] && ![dict exists $cone [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_timing -hold -hold_margin [expr {5 + $extra}]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+
+  # Hold again on a fresh extraction
+  # A trial hold buffer that repair_timing takes back (its driver's slew rose
+  # by more than 20%) leaves its net as it was, but the estimator has by then
+  # put a placement estimate in place of the net's extraction for the rest of
+  # the session. The flop's net on writeback_data[14] into the counter SRAM
+  # read 9.6 fF against 6.8 fF extracted, and the path +8.7 ps against
+  # +0.8 ps, so it was left. The changed nets therefore lose their wires now,
+  # the block is extracted again, and hold is repaired once more.
+  set unwired [unwire_changed_nets $block]
+  load_parasitics $block $out_dir/$round.spef
+  puts [format "%s: %d changed nets unwired, worst hold %.2f ps on a fresh extraction" \
+    $prefix $unwired [sta::worst_slack -min]]
+  # On a net with several loads the estimate stays heavier than the
+  # extraction, and the same trial would be taken back again. These nets are
+  # held on the paths still under the aim, so the buffer goes on a
+  # single-load net further along.
+  set path_held {}
+  foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isDoNotTouch]
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        $net setDoNotTouch 1
+        lappend path_held $net
+      }
+    }
+  }
+  puts "$prefix: [llength $path_held] nets with several loads held on the paths under the aim"
+  repair_timing -hold -hold_margin 5
+  foreach net $path_held {
+    $net setDoNotTouch 0
+  }
+  puts [format "%s: worst hold %.2f ps after the second pass" $prefix [sta::worst_slack -min]]
   foreach net $critical {
     $net setDoNotTouch 0
   }
@@ -331,7 +434,7 @@ rename design_is_routed ""
 rename design_is_routed_kit design_is_routed
 
 # Timing after, as the repair sees it: extracted wires, and placement
-# estimates on the nets that it changed
+# estimates on the nets that it changed or tried to change
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -369,17 +472,10 @@ if {[dict size $changed]} {
   check_placement -verbose
 }
 
-# Wires that no longer reach their pins are removed
-set touched 0
-foreach net [$block getNets] {
-  if {![wired_net $net] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $reach_before $name] || [dict get $reach_before $name] ne [net_reach $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
+# Changed nets lose their wires
+set touched [unwire_changed_nets $block]
+if {[info exists unwired]} {
+  incr touched $unwired
 }
 global_connect
 write_db $::env(FIX_OUT)
