@@ -55,7 +55,7 @@ $(FLOW_DIR)/pdn.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/pdn.tcl,)
 
 $(FLOW_DIR)/place.inputs: FORCE
-	$(call stamp,flow/kit.tcl flow/place.tcl flow/scan_swap.tcl flow/scan_enable_tree.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
+	$(call stamp,flow/kit.tcl flow/place.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/scan.inputs: FORCE
 	$(call stamp,flow/scan_stitch.tcl,)
@@ -225,6 +225,13 @@ check-scan: $(FLOW_DIR)/3_scan.odb
 
 check-final: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -log $(FLOW_DIR)/check_final.log scripts/check_floorplan.tcl
+
+# Spare cells by name, cell and place, and their reach over the standard
+# cells, from the routed database once it exists (SPARE_DB to choose another)
+SPARE_DB ?= $(FINAL_DB)
+.PHONY: spare-list
+spare-list: $(SPARE_DB)
+	SPARE_DB=$(SPARE_DB) $(OPENROAD) -log $(FLOW_DIR)/spare_list.log scripts/spare_list.tcl
 
 # The floorplan check run on a database with 30% SLVT cells, which it must reject
 slvt-case: $(FLOW_DIR)/3_place.odb

@@ -57,6 +57,9 @@ foreach bterm [$block getBTerms] {
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Spare cells, before the scan enable tree so that their flops join it
+source flow/spare_cells.tcl
+
 # Scan enable tree
 source flow/scan_enable_tree.tcl
 
@@ -71,7 +74,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legalization
+# Spare gates and their tie cells stay where they are legalized here, so
+# that the list of spares written from any later database holds.
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
