@@ -233,6 +233,19 @@ SPARE_DB ?= $(FINAL_DB)
 spare-list: $(SPARE_DB)
 	SPARE_DB=$(SPARE_DB) $(OPENROAD) -log $(FLOW_DIR)/spare_list.log scripts/spare_list.tcl
 
+# The floorplan check run on a database with one spare gate freed and moved,
+# which it must reject
+.PHONY: spare-case
+spare-case: $(FLOW_DIR)/3_place.odb
+	$(OPENROAD) -log $(FLOW_DIR)/case_loose_spare.log tests/cases/loose_spare.tcl
+	if CHECK_DB=$(FLOW_DIR)/case_loose_spare.odb $(OPENROAD) -log $(FLOW_DIR)/check_floorplan_spare.log scripts/check_floorplan.tcl; then \
+	  echo "floorplan check accepted a loose spare"; exit 1; \
+	elif grep -q '^FAIL spares: .*spare_.*_nand2_0 is not dont_touch' $(FLOW_DIR)/check_floorplan_spare.log; then \
+	  echo "floorplan check rejected the loose spare, as it must"; \
+	else \
+	  echo "floorplan check failed, but not on the loose spare"; exit 1; \
+	fi
+
 # The floorplan check run on a database with 30% SLVT cells, which it must reject
 slvt-case: $(FLOW_DIR)/3_place.odb
 	$(OPENROAD) -log $(FLOW_DIR)/case_slvt.log tests/cases/slvt_heavy.tcl
@@ -356,7 +369,7 @@ ci: test place check-floorplan early
 # part skips only the parts that read its result, and the closing table
 # (times.txt) fails the target if any part did not pass.
 OWN_CHECKS := four-state four-state-case check-floorplan floorplan-case check-scan \
-  scan-check-case check-final slvt-case scan-sim scan-sim-case hold-census hold-census-case
+  scan-check-case check-final slvt-case spare-case scan-sim scan-sim-case hold-census hold-census-case
 ECO_CONFIG := signoff/amiens_rmu_eco.toml
 OWN_ECO_CHECKS := check-eco check-eco-case
 SIGNOFF_PARTS := eco eco-run check-eco frozen-run $(OWN_CHECKS) check-eco-case

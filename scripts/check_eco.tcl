@@ -67,6 +67,33 @@ dict for {name state} $frozen {
     "$name [lindex $now 2] at ([join [lmap value [lindex $now 1] {ord::dbu_to_microns $value}] {, }]) [lindex $now 3], frozen [lindex $state 2] at ([join [lmap value $location {ord::dbu_to_microns $value}] {, }]) $status"
 }
 
+# Spare cells against the frozen database
+# The ECO must leave every spare gate and tie cell where it was frozen, as
+# the same cell, so that the published list of spares holds for the ECO too.
+# Spare flops are not dont_touch, so a repair round may resize one, which
+# leaves it a spare scan flop on its leaf; it must still be there as one.
+set frozen_spares {}
+foreach inst [[[$frozen_db getChip] getBlock] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set frozen_spares [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set moved {}
+dict for {name state} $frozen_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend moved "$name removed"
+  } elseif {[[$inst getMaster] isSequential]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      lappend moved "$name is a [[$inst getMaster] getName]"
+    }
+  } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $state} {
+    lappend moved "$name changed"
+  }
+}
+result [expr {[dict size $frozen_spares] > 0 && [llength $moved] == 0}] spares \
+  "[dict size $frozen_spares] spare cells in the frozen database, [llength $moved] removed, resized or moved [lrange $moved 0 2]"
+
 # SLVT share
 # Fill, decap, tap and tie cells are left out, as in the floorplan check.
 set cells 0

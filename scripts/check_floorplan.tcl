@@ -287,8 +287,12 @@ if {[file exists $chain_file]} {
 # Every register is an SDFH flop on LVT or RVT with SE on scan_en. Chains are
 # stitched in a later stage. Until then each SI is looped to its own QN. A DLL
 # latch is a register here unless the chain list names it as a lockup. Fill,
-# decap, tap and tie cells are left out of the SLVT share.
+# decap, tap and tie cells are left out of the SLVT share. Spare cells count
+# as cells in the share, since they leak like any other. Spare flops are
+# scan flops on the chains like every register, but synthesis has none, so
+# they are left out of the count held against it.
 set flops 0
+set spare_flops 0
 set lockup_count 0
 set plain {}
 set slow_vt {}
@@ -318,6 +322,9 @@ foreach inst [$block getInsts] {
     continue
   }
   incr flops
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  }
   if {![string match SDFH* $name]} {
     lappend plain "[$inst getName] ($name)"
     continue
@@ -330,11 +337,55 @@ foreach inst [$block getInsts] {
     incr looped
   }
 }
-result [expr {$flops == $synth_flops && [llength $plain] == 0}] scan_flops \
-  "$flops registers for $synth_flops in the synthesized netlist and $lockup_count lockup latches, [llength $plain] without scan [lrange $plain 0 2]"
+result [expr {$flops - $spare_flops == $synth_flops && [llength $plain] == 0}] scan_flops \
+  "$flops registers, of which $spare_flops spare, for $synth_flops in the synthesized netlist and $lockup_count lockup latches, [llength $plain] without scan [lrange $plain 0 2]"
 result [expr {[llength $slow_vt] == 0}] register_vt "[llength $slow_vt] SLVT registers or clock gates [lrange $slow_vt 0 2]"
 set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
 result [expr {$slvt_share <= 28.0}] slvt [format "%.1f%% of %d cells are SLVT (28%% at most)" $slvt_share $cells]
+
+# Spare cells
+# Every spare gate and its tie cell are dont_touch and fixed in place, so
+# that no repair resizes, removes or moves them. Spare flops stay free for
+# the tree builder, which cannot hang a dont_touch register on the tree, and
+# must take their clock from clk, directly or through the divider's gate.
+# A spare in use by a metal-only change keeps these properties, so the
+# check holds after one too.
+set spare_gates 0
+set spare_islands {}
+set loose {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[string match *_SL [$master getName]]} {
+    lappend loose "$name is SLVT"
+  }
+  if {[$master isSequential]} {
+    set source [source_of [[$inst findITerm CLK] getNet]]
+    while {$source ne "" && [string match *dbITerm $source] && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+      set source [source_of [[[$source getInst] findITerm CLK] getNet]]
+    }
+    if {[$inst isDoNotTouch]} {
+      lappend loose "$name is a dont_touch flop"
+    }
+    if {$source eq "" || ![string match *dbBTerm $source] || [$source getName] ne "clk"} {
+      lappend loose "$name is not clocked from clk"
+    }
+    continue
+  }
+  if {![string match *_tie $name]} {
+    incr spare_gates
+    regexp {^(spare_.*)_[a-z0-9]+_[0-9]+$} $name -> island
+    dict set spare_islands $island 1
+  }
+  if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend loose "$name is [expr {[$inst isDoNotTouch] ? "" : "not dont_touch, "}][$inst getPlacementStatus]"
+  }
+}
+result [expr {$spare_gates > 0 && [llength $loose] == 0}] spares \
+  "$spare_gates spare gates and $spare_flops spare flops in [dict size $spare_islands] islands, [llength $loose] not as placed [lrange $loose 0 2]"
 
 # scan_en reaches every SE through buffers alone, and none straight from the port
 set port_net [[$block findBTerm scan_en] getNet]
@@ -412,7 +463,7 @@ if {$looped == $flops} {
     result [expr {$start eq "scan_in\[$index\]" && $in_order}] scan_chains \
       "$port traced back over $length flops and [expr {[llength $trace] - $length}] lockups to $start, [expr {$in_order ? "in" : "not in"}] the order of the chain list"
   }
-  result [expr {[llength $ports] == 8 && $on_chains == $flops}] scan_chains "[llength $ports] chains hold $on_chains of $flops scan flops"
+  result [expr {[llength $ports] == 8 && $on_chains == $flops}] scan_chains "[llength $ports] chains hold $on_chains of $flops scan flops, spares included"
 }
 
 # Scan enable tree

@@ -24,8 +24,11 @@ if {![file readable $database]} {
 read_db $database
 set block [ord::get_db_block]
 
+# Spare buffers are never hold buffers, whatever a name pattern would match:
+# they sit on a tie net and serve no path until a metal-only change uses them.
 proc is_hold_buffer {inst} {
-  return [regexp {^(hold[0-9]+|[a-z_]+_hold_[0-9]+)$} [$inst getName]]
+  set name [$inst getName]
+  return [expr {![string match spare_* $name] && [regexp {^(hold[0-9]+|[a-z_]+_hold_[0-9]+)$} $name]}]
 }
 
 proc is_buffer {inst} {

@@ -87,6 +87,10 @@ if {![llength $path_ends]} {
   error "census: no endpoint below the aim, so nothing was classified"
 }
 
+# Spare flops take D from a tie cell, so they are never data endpoints. Their
+# SI is a real shift path, counted in its scan class like any other and
+# tallied here as well, so that the spares' share of hold work is seen.
+set spare_endpoints 0
 set classes {scan_same_leaf scan_across lockup data_same_leaf data_across sram input_port other}
 set csv [open $census_out.csv w]
 puts $csv "class,endpoint,startpoint,slack,launch_clock,capture_clock,skew,data_delay,launch_leaf,capture_leaf,gated"
@@ -105,6 +109,9 @@ foreach path_end $path_ends {
     set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
   }
   set pin_name [lindex [split $end_name /] end]
+  if {[string match spare_* $end_name]} {
+    incr spare_endpoints
+  }
 
   # Clock arrivals and data delay
   set data_arrival [sta::time_sta_ui [[$path_end path] arrival]]
@@ -215,5 +222,6 @@ foreach class $classes {
 }
 puts $out [format "%-16s %6d %6d %9d %9s %9.1f %10.1f" all $total_count $total_below \
   [expr {$total_count - $total_below}] "" $total_sum $total_short]
+puts $out "spare flops among the endpoints: $spare_endpoints"
 close $out
 puts [read [open $census_out.txt]]

@@ -30,11 +30,15 @@ if {![info exists env(SCAN_NETLIST)] && [file exists $scan_dir/6_final.v]} {
   set chain_list $scan_dir/4_scan_chains.txt
 }
 set lengths {}
+set listed_spares 0
 set file [open $chain_list]
 foreach line [split [read $file] "\n"] {
-  lassign [split $line " "] chain position kind
+  lassign [split $line " "] chain position kind name
   if {$kind eq "flop"} {
     dict incr lengths $chain
+    if {[string match spare_* $name]} {
+      incr listed_spares
+    }
   }
 }
 close $file
@@ -71,6 +75,15 @@ set flop_count [regexp -all -line {^\s*SDFH\w+\s} $text]
 if {$flop_count != [tcl::mathop::+ {*}$lengths]} {
   fail "$flop_count scan flops in $netlist, [tcl::mathop::+ {*}$lengths] on the chains"
 }
+
+# Spare flops are on the chains and shift like any other, so each must be
+# both in the netlist and on the list.
+set spare_count [regexp -all -line {^\s*SDFH\w+\s+spare_} $text]
+if {$spare_count != $listed_spares} {
+  fail "$spare_count spare flops in $netlist, $listed_spares on the chains"
+}
+puts "scan shift simulation: $flop_count scan flops, $spare_count of them spare"
+
 
 # Cell models
 # Yosys turns the functions of the kit's Liberty into Verilog. It skips the

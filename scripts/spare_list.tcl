@@ -40,6 +40,35 @@ proc state_of {inst} {
   return free
 }
 
+# Clock of a flop: axil_clk when its clock path passes the divider's gate,
+# else clk, with the net on its clock pin
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf [$net getName]
+  set clock clk
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[string match u_divider.* [$driver getName]]} {
+        set clock axil_clk
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return "$clock ($leaf)"
+}
+
 # Spares by island
 set islands {}
 set kinds {}
@@ -92,9 +121,8 @@ foreach island [lsort -dictionary [dict keys $islands]] {
     if {[state_of $inst] eq "free"} {
       incr free
     }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-      set clock [[$clock_pin getNet] getName]
+    if {[[$inst getMaster] isSequential]} {
+      set clock [clock_of $inst]
     }
   }
   set count [llength $members]

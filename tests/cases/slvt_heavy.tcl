@@ -16,7 +16,8 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
-  } elseif {![$master isSequential]} {
+  } elseif {![$master isSequential] && ![$inst isDoNotTouch]} {
+    # Spare gates are dont_touch and keep their cells.
     lappend candidates $inst
   }
 }
