@@ -104,6 +104,18 @@ proc clock_of {inst} {
 }
 
 # Cells, named registers and their clocks
+# Global placement leaves some cells over the SRAMs and in their keep-outs,
+# 5 um beside and 2 um below, where no row is. Each such cell is counted at
+# the nearest edge of the keep-out, below or beside it, where legalization
+# will take it, so that islands follow the rows and still reach it.
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[$box xMin] - 5 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+      [expr {[$box xMax] + 5 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]
+  }
+}
 set points {}
 set registers {}
 foreach inst [$block getInsts] {
@@ -112,6 +124,16 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [centre $inst] x y
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach box $keep_outs {
+      lassign $box x_min y_min x_max y_max
+      if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+        set edges [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+          [list [expr {$y - $y_min}] $x $y_min]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] shift x y
+      }
+    }
+  }
   lappend points [list $x $y]
   if {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && [string match u_* [$inst getName]]} {
     lappend registers [list $x $y [$inst getName] [clock_of $inst]]
