@@ -472,3 +472,40 @@ folders; the Liberty views and SPEF differ. At release 1.0 the update cost
      - 6.1%
      - 6.1%
 
+Spare cells for metal-only changes
+----------------------------------
+
+From release 1.2 the block carries 16 spare cells and a tie cell in each of
+its islands, about one in a hundred of its standard cells, so that a
+functional bug found after the base layers are made can be mended in the
+metal layers alone (doc/plan.rst, Spare cells). In the placement run of
+1.2 every standard cell lay within 27.9 um of an island's centre. The list
+of spares by name, cell and place is written from the final database of the
+release by ``make spare-list`` (``SPARE_DB`` names another database), and
+is the one to work from, since the islands move whenever the RTL or the
+placement changes.
+
+A change that uses a spare gate goes as follows:
+
+1. Pick a gate marked ``free`` in the island nearest the logic to mend
+   (``spare_<unit>_<n>_<kind>_<i>``).
+2. Take the dont_touch off the gate, since OpenDB refuses to rewire a
+   dont_touch cell, disconnect its inputs from the island's tie net
+   (``spare_<unit>_<n>_low``) and connect them and its output to the logic.
+   Leave the tie cell in place for the island's other spares.
+3. Take the wires off every net whose pins changed, route them
+   incrementally, and write the netlist, GDS and views again.
+
+A spare flop is already on a leaf of its unit's clock tree (``clk``, or
+``axil_clk`` for the registers island) and on a scan chain, so a change
+rewires only its D, from the tie net to the new logic, and adds loads to its
+QN. QN must keep driving the next flop's SI, SE stays on the scan-enable
+tree, and the chain list and its order stay valid, so test patterns need
+only be made again from the changed netlist. The spare flops add 78 places
+to the eight chains in the placement run of 1.2 (two an island), shifted
+like any other.
+
+The spares cost nothing at the pins, the outline or the grid, since every
+input is tied and every output open. In the frozen block's own sign-off
+they are ordinary cells, and in a metal-only change sign-off's frozen check
+can hold the base layers (``base_layers``) to the frozen database.

@@ -777,6 +777,181 @@ capacitance goes up by 10% on M2 to M5 in both the estimation values
 ``setRC.tcl``) and the extraction rules that sign-off reads
 (``rcx_patterns.rules``). The kit's DRC and LVS decks are used as they are.
 
+Spare cells
+-----------
+
+A functional bug found after the base layers are made is mended by a
+metal-only change, which can only rewire cells that already stand in the
+layout. The block therefore carries islands of unused gates and flops beside
+the logic that such a change would mend. ``flow/spare_cells.tcl`` places them
+in the placement stage, right after global placement and before the
+scan-enable tree, the tie cells and electrical repair.
+
+Every island holds the same 16 cells and one tie cell. The mix covers the
+repairs that late bugs usually need: a missing or inverted term in a
+condition, a wrong select, a wrong parity or compare bit, a net that must now
+run far, and a missing pipeline or state bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Each
+     - Typical use
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - a polarity, or the select of the multiplexer
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a short feed or a delay on a hold path
+   * - ``bufx6``
+     - ``BUFx6f_ASAP7_75t_R``
+     - 1
+     - a net that must now reach far or drive many loads
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+     - a missing term in an enable or a condition
+   * - ``aoi21``, ``aoi22``, ``oai21``, ``oai22``
+     - ``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``, RVT
+     - 1 each
+     - an override or a second condition in one stage
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - a parity, hash or compare bit
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a two-input multiplexer with a spare inverter on its select, since
+       the kit has no multiplexer cell
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a missing pipeline stage or state bit
+
+The gates are RVT, the threshold voltage that synthesis uses for most gates,
+and the flops are the LVT scan flop of every register. None is SLVT, which
+the kit update bans in part, and none matches the flow's own bans
+(``*x1p*``, ``*xp*``, ``DFFHQx4``, and ``SDF*``, which is barred from
+synthesis only because the scan swap puts the scan flops in), so the
+kit-update ECO leaves every spare as it is. The script stops if a cell of the mix is banned.
+
+Islands
+~~~~~~~
+
+The regions are found by query on the names of the registers, the only cells
+that keep their RTL names after synthesis. An island first goes to the
+densest part of each of seven regions: the tracker (``u_tracker``), the
+control of each bank (``u_bank0`` and ``u_bank1`` without their copy of the
+tracker slots and their counters, which lie under other units), the ingress,
+both egress units and the registers (``u_csr``). Further islands follow until
+every standard cell is within 26 um (Manhattan, centre to centre) of one.
+Each goes to the 2 um bin whose 26 um reach holds the most cells that no
+island reaches yet, and is named after the unit with most registers near it.
+A cell that global placement left over an SRAM or in its keep-out counts at
+the keep-out's nearest edge, where legalization will take it. An island
+fills the four nearest rows that span its 3 um width, the legalizer shifts
+its neighbours, and the gates and tie cell are then fixed in place. On
+release 1.1's netlist this gives 39 islands and 624 spares, 1.02% of the
+placed standard cells, and every standard cell lies within 27.9 um of an
+island's centre (runs/spare_cells.rst). The number of islands follows the
+placement, so an RTL change that moves logic moves and counts the islands
+again.
+
+Spares are named ``spare_<unit>_<n>_<kind>_<i>``, their tie cell
+``spare_<unit>_<n>_tie`` and its net ``spare_<unit>_<n>_low``.
+``make spare-list`` prints every spare with its cell and place from the
+routed database (``SPARE_DB`` names another), each island's centre, clock
+and free spares, and the distance from every standard cell to the nearest
+island.
+
+Flops
+~~~~~
+
+A spare flop is useful only if its clock pin is already on the right clock
+tree, since a metal-only change cannot build a tree branch. Each island's
+flops therefore hang on the ungated clock of the unit it serves: ``clk`` for
+the core units, and ``axil_clk``, the divider gate's output, for an island
+whose nearby registers mostly run on it, as in the registers block. A core
+spare there would launch on every ``clk`` edge into logic that samples on
+every other one. The tree builder puts the spare flops on leaves like any
+other register, so they are not dont_touch: the builder cannot move the clock
+pin of a dont_touch flop (ODB-0370).
+
+The spare flops are also scan flops on the chains. The stitch takes them by
+location like every SDFH flop, with SE from the scan-enable tree and SI from
+the chain. A spare that a later change puts to use is then scan-testable at
+once, with its chain, chain list and shift simulation unchanged, and the
+scan checks need no exception for flops off the chains. The cost is two
+chain positions an island and the hold repair of their shift paths.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Each island's ``TIELOx1_ASAP7_75t_L`` drives every gate input and flop D of
+the island, and every gate output is left open. The gates and the tie cell
+are dont_touch and fixed, and so is the tie net, so that no later step
+resizes, removes or moves them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - What keeps the spares
+   * - ``repair_tie_fanout`` (placement)
+     - skips dont_touch tie cells and nets, so the island keeps one tie cell
+   * - ``repair_design``, ``repair_timing`` (placement, repair sessions,
+       routing stage, fix rounds, ECO rounds)
+     - skip dont_touch cells and nets; the spares lie on no timed path
+   * - ``detailed_placement`` (every stage)
+     - moves no fixed cell; the fix and ECO rounds lock every unchanged cell
+       as well
+   * - the slew round of the fix stage and the ECO
+     - leaves dont_touch nets alone
+   * - the ECO's swap of banned cells
+     - finds no spare, since none is banned
+   * - ``remove_buffers``
+     - is not used by any stage
+   * - the clock tree (``flow/cts.tcl``) and the scan reorder
+     - move the flops onto leaves and reorder them in their chain, as for
+       every register
+
+``global_connect`` skips dont_touch cells (ODB-0383), so the spares'
+supplies are joined when they are made, before they are marked.
+
+The project's own checks name the spares:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Spare cells
+   * - ``scripts/check_floorplan.tcl``
+     - holds spare gates and tie cells to dont_touch and fixed, spare flops
+       to free and clocked from ``clk``; counts spare flops on the chains but
+       not against the synthesized flops; counts spares in the SLVT share.
+       ``make spare-case`` frees and moves one spare gate, which it must
+       reject
+   * - ``scripts/scan_shift_sim.tcl``
+     - shifts through the spare flops and fails unless the netlist and the
+       chain list hold the same number of them
+   * - ``scripts/hold_buffer_classes.tcl``
+     - never counts a spare buffer as a hold buffer
+   * - ``scripts/hold_census.tcl``
+     - counts spare SI endpoints in their scan class and tallies them apart;
+       a spare's D is tied, so it is never an endpoint
+   * - ``scripts/check_eco.tcl``
+     - fails if the ECO removed, resized or moved a spare gate or tie cell
+       of the frozen database, or removed a spare flop or made it other
+       than a scan flop
+
 Status
 ------
 

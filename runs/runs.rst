@@ -400,3 +400,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0
      - 17,128
      - release_1_1.rst
+   * - spare cells, placement and tree stage, 4 threads
+     - fd64075, from 1.1's floorplan
+     - clock tree (4_1_scan), early sign-off
+     - +6.4 (placement)
+     - 0
+     - -6.9 (FF, ideal clocks)
+     -
+     -
+     - 16,735
+     - spare_cells.rst

@@ -170,7 +170,8 @@ folder before the first run.
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed with every other wired net held in place, in passes of one session each, and a stopped run goes on from its last finished round or checked pass (flow/fix_session.sh); `final` writes the GDS |
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
-| `make floorplan-case`, `slvt-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
+| `make floorplan-case`, `slvt-case`, `spare-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
+| `make spare-list` | every spare cell's name, cell and place by island, and the distance from every standard cell to the nearest island, on the routed database (`SPARE_DB` names another) |
 | `make early` | `signoff run --early` on the placed database |
 | `make kit-update`, `kit-update-cost` | the updated kit built from the installed one, and its cost on a routed database |
 | `make eco` | the kit-update ECO on a copy of the frozen routed database (`build/eco`): timing with the updated kit, repair rounds one corner a session, one routing session (resumed as in `fix`), GDS and timing at every corner |
