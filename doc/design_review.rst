@@ -516,6 +516,8 @@ Found after release
 Two findings came after release 1.0, when the sign-off mutant check was run
 at other draws than its default. One was in the testbench, and the other is
 logic that serves no function. Neither changed the RTL or the layout.
+The rows from DR-32 on are the RTL revision of release 1.2, which removes
+logic that serves no function, among it DR-29's.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +597,21 @@ logic that serves no function. Neither changed the RTL or the layout.
      - the ECO's clocks check in the release run of 1.1: 48.1 ps at TT in
        the ECO, 45.5 ps in the frozen block (runs/release_1_1.rst), after
        the first build's failing case (runs/release_1_1_first.rst)
+   * - DR-32
+     - The bank's update queue has two places, but the tracker sends a bank
+       one in-place update at a time and waits for its update done, so the
+       second place, its shift and bit 1 of the count are never used (DR-29,
+       and survivors 13 of draw 5, 98 of draw 11, 14, 93 and 98 of draw
+       638). Its safety also rested on that rule of the tracker and an
+       assertion, not on the queue.
+     - minor
+     - Release 1.2: the queue becomes one place with a ready (the place is
+       empty), and the tracker keeps an update offered until the bank's
+       ready takes it, so no timing of the tracker can overwrite the place.
+       The bank's unused ``update_credit`` output goes too.
+     - ``+test=migration``, ``tracker_slots`` (twelve commits back to
+       back), ``bank_commit_count``, the mutant draws, and the unit flop
+       counts (runs/rtl_revision_1_2.rst)
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -570,7 +570,7 @@ logic in front of the wire:
        update done back to the tracker
      - bank to centre
      - about 100
-   * - in-place update to the page's bank
+   * - in-place update to the page's bank, and the bank's update ready back
      - centre to bank
      - about 100
    * - copy-engine commands and responses

@@ -148,7 +148,7 @@ module amiens_rmu
   count_event_t [1:0] steer_count;
   install_t [1:0] update;
   logic [1:0] update_done;
-  logic [1:0] update_credit;
+  logic [1:0] update_ready;
   egress_entry_t [1:0] egress_entry;
   logic [1:0][1:0] egress_push;
   logic [1:0][1:0] egress_accept;
@@ -175,8 +175,8 @@ module amiens_rmu
     .slot_view          (slot_view),
     .steer_count        (steer_count[0]),
     .update             (update[0]),
+    .update_ready       (update_ready[0]),
     .update_done        (update_done[0]),
-    .update_credit      (update_credit[0]),
     .egress_entry       (egress_entry[0]),
     .egress_push        (egress_push[0]),
     .egress_accept      (egress_accept[0]),
@@ -205,8 +205,8 @@ module amiens_rmu
     .slot_view          (slot_view),
     .steer_count        (steer_count[1]),
     .update             (update[1]),
+    .update_ready       (update_ready[1]),
     .update_done        (update_done[1]),
-    .update_credit      (update_credit[1]),
     .egress_entry       (egress_entry[1]),
     .egress_push        (egress_push[1]),
     .egress_accept      (egress_accept[1]),
@@ -336,6 +336,7 @@ module amiens_rmu
     .accept_pulse      (accept_pulse),
     .lane_count        (lane_count),
     .update            (update),
+    .update_ready      (update_ready),
     .update_done       (update_done),
     .table_valid       (fill_table_valid),
     .table_page        (fill_table_page),

@@ -20,8 +20,8 @@ module rmu_bank
   output count_event_t                  steer_count,
 
   input  install_t                      update,
+  output logic                          update_ready,
   output logic                          update_done,
-  output logic                          update_credit,
 
   output egress_entry_t                 egress_entry,
   output logic [1:0]                    egress_push,
@@ -128,15 +128,12 @@ module rmu_bank
     end
   end
 
-  // Install and update queues
+  // Install queue and update place
   logic      install_head_valid;
   install_t  install_head;
-  logic      update_head_valid;
-  install_t  update_head;
   logic      choose_install;
   logic      choose_update;
   logic [SET_BITS-1:0] install_set;
-  logic [SET_BITS-1:0] update_set;
 
   rmu_bank_install_queue u_install_queue (
     .clk        (clk),
@@ -148,16 +145,35 @@ module rmu_bank
     .head_set   (install_set)
   );
 
-  rmu_bank_install_queue u_update_queue (
-    .clk        (clk),
-    .reset      (reset),
-    .push       (update),
-    .pop        (choose_update),
-    .head_valid (update_head_valid),
-    .head       (update_head),
-    .head_set   (update_set)
-  );
+  // The tracker keeps an update offered until update_ready, so one place is enough
+  logic                   update_head_valid;
+  logic [PAGE_BITS-1:0]   update_page;
+  logic                   update_device;
+  logic [FRAME_BITS-1:0]  update_frame;
+  logic [SET_BITS-1:0]    update_set;
+  logic [SET_BITS:0]      update_hash;
 
+  assign update_head_valid = !update_ready;
+  assign update_hash = page_hash(update.page);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update_ready <= 1'b1;
+    end else if (update.valid && update_ready) begin
+      update_ready <= 1'b0;
+    end else if (choose_update) begin
+      update_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update.valid && update_ready) begin
+      update_page <= update.page;
+      update_device <= update.device;
+      update_frame <= update.frame;
+      update_set <= update_hash[SET_BITS:1];
+    end
+  end
 
   // Pipeline registers and state used across stages
   operation_t               issue_operation;
@@ -308,10 +324,10 @@ module rmu_bank
     end
     if (choose_update) begin
       next_operation.kind = KIND_UPDATE;
-      next_operation.request.page = update_head.page;
+      next_operation.request.page = update_page;
       next_operation.request.set = update_set;
-      next_operation.device = update_head.device;
-      next_operation.frame = update_head.frame;
+      next_operation.device = update_device;
+      next_operation.frame = update_frame;
     end
     if (choose_install) begin
       next_operation.kind = KIND_INSTALL;
@@ -752,7 +768,6 @@ module rmu_bank
       install_done_id <= '0;
       install_credit <= 1'b0;
       update_done <= 1'b0;
-      update_credit <= 1'b0;
       query_done <= 1'b0;
       query_count <= '0;
       write_pending <= 1'b0;
@@ -791,7 +806,6 @@ module rmu_bank
       install_done_id <= read_operation.id;
       install_credit <= choose_install;
       update_done <= read_operation.kind == KIND_UPDATE;
-      update_credit <= choose_update;
 
       query_done <= read_operation.kind == KIND_QUERY;
       query_count <= counter_value[read_operation.request.write];

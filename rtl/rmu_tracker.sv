@@ -35,6 +35,7 @@ module rmu_tracker
   input  logic [1:0][1:0]               accept_pulse,
   input  logic [1:0][1:0][2:0]          lane_count,
   output install_t [1:0]                update,
+  input  logic [1:0]                    update_ready,
   input  logic [1:0]                    update_done,
 
   input  logic [15:0]                   table_valid,
@@ -532,8 +533,8 @@ module rmu_tracker
   end
 
   // In-place updates
-  // At most one update is outstanding in each bank, so update_done needs no slot number and the
-  // bank's two-place update queue never fills. One update is sent a cycle.
+  // At most one update is outstanding in each bank, so update_done needs no slot number. An update
+  // stays offered until the bank's update_ready takes it. One update is sent a cycle.
   logic [1:0]                         update_busy;
   logic [1:0][SLOT_INDEX_BITS-1:0]    update_slot;
   logic [MIGRATIONS-1:0]              update_request;
@@ -575,7 +576,9 @@ module rmu_tracker
           update_slot[b] <= slot_index(update_select);
           update[b] <= update_next;
         end else begin
-          update[b].valid <= 1'b0;
+          if (update_ready[b]) begin
+            update[b].valid <= 1'b0;
+          end
           if (update_done_seen[b]) begin
             update_busy[b] <= 1'b0;
           end
