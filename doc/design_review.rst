@@ -612,6 +612,17 @@ logic that serves no function, among it DR-29's.
      - ``+test=migration``, ``tracker_slots`` (twelve commits back to
        back), ``bank_commit_count``, the mutant draws, and the unit flop
        counts (runs/rtl_revision_1_2.rst)
+   * - DR-33
+     - The ingress registers the hashed request of each channel whole, write
+       flag included, but the flag is the channel's own constant, so the
+       write channel's flag register always holds 1 and the read channel's
+       0 (survivor 17 of draw 11, the write flag stuck at 1).
+     - minor
+     - Release 1.2: the flag is no longer registered. Each channel's hashed
+       request takes it as a constant beside the registered tag, page,
+       offset and set.
+     - every bench run (reads and writes on both channels), and the mutant
+       draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -242,21 +242,21 @@ module rmu_ingress
     end
   end
 
+  // The write flag is the channel's own, so it is not registered
   for (genvar c = 0; c < 2; c++) begin : g_hashed
-    request_t head_request;
-    request_t hashed;
-
-    assign head_request.write = c == WRITE;
-    assign head_request.tag = skid_tag[c][0];
-    assign head_request.page = skid_addr[c][0][47:16];
-    assign head_request.offset = skid_addr[c][0][15:0];
-    assign head_request.set = head_hash[c][SET_BITS:1];
+    logic [TAG_BITS-1:0] hashed_tag;
+    logic [PAGE_BITS-1:0] hashed_page;
+    logic [OFFSET_BITS-1:0] hashed_offset;
+    logic [SET_BITS-1:0] hashed_set;
 
     always_ff @(posedge clk) begin
-      hashed <= head_request;
+      hashed_tag <= skid_tag[c][0];
+      hashed_page <= skid_addr[c][0][47:16];
+      hashed_offset <= skid_addr[c][0][15:0];
+      hashed_set <= head_hash[c][SET_BITS:1];
     end
 
-    assign hashed_request[c] = hashed;
+    assign hashed_request[c] = {1'(c == WRITE), hashed_tag, hashed_page, hashed_offset, hashed_set};
   end
 
   always_ff @(posedge clk) begin
