@@ -623,6 +623,21 @@ logic that serves no function, among it DR-29's.
        offset and set.
      - every bench run (reads and writes on both channels), and the mutant
        draws
+   * - DR-34
+     - The ingress, the tracker's command port and ``STATUS[0]`` each wait
+       for the AND of both banks' ``init_done``. Both banks leave the same
+       core reset and clear their 256 sets in the same cycles, with nothing
+       able to take an Issue slot before they finish, so the two bits are
+       equal in every cycle and one input of each AND does nothing
+       (survivor 22 of draw 532, bank 0's bit stuck at 1 in the ingress).
+     - minor
+     - Release 1.2: each reader takes one bank's bit, the ingress and the
+       tracker bank 0's and the registers at the east end bank 1's, which
+       also shortens the register's wire.
+     - ``queue_reset_burst`` (the first copy-engine command after each core
+       reset taken exactly at R5 + ``INIT_CYCLES`` + 1), ``+test=reset_core``,
+       the ``STATUS`` reads of every test, the four-state simulation, and the
+       mutant draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

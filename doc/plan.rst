@@ -586,7 +586,8 @@ logic in front of the wire:
        query results and statistics back
      - east end to banks
      - up to about 215
-   * - ``init_done`` to ingress, tracker and registers
+   * - ``init_done`` of bank 0 to ingress and tracker, and of bank 1 to
+       the registers
      - bank to centre and east end
      - up to about 215
 

@@ -123,12 +123,15 @@ module amiens_rmu
   logic [1:0] init_done;
   logic l2_open;
 
+  // Both banks leave the same reset and run the same sweep, so their init_done bits are equal in
+  // every cycle. Ingress and tracker read bank 0's, the registers at the east end bank 1's.
+
   rmu_ingress u_ingress (
     .clk         (clk),
     .reset       (core_reset),
     .reset_ready (core_reset_ready),
     .scan_en     (scan_en),
-    .init_done   (init_done),
+    .init_done   (init_done[0]),
     .l2_open     (l2_open),
     .l2_rd_valid (l2_rd_valid),
     .l2_rd_ready (l2_rd_ready),
@@ -314,7 +317,7 @@ module amiens_rmu
     .reset             (core_reset),
     .reset_ready       (core_reset_ready),
     .scan_en           (scan_en),
-    .init_done         (init_done),
+    .init_done         (init_done[0]),
     .ce_cmd_valid      (ce_cmd_valid),
     .ce_cmd_ready      (ce_cmd_ready),
     .ce_cmd_op         (ce_cmd_op),
@@ -406,7 +409,7 @@ module amiens_rmu
     .hot_pop            (hot_pop),
     .query              (query),
     .l2_open            (l2_open),
-    .init_done          (init_done),
+    .init_done          (init_done[1]),
     .head_valid         (hot_head_valid),
     .head_write         (hot_head_write),
     .head_page          (hot_head_page),

@@ -39,7 +39,7 @@ module rmu_csr
   output query_t [1:0] query,
   output logic l2_open,
 
-  input  logic [1:0] init_done,
+  input  logic init_done,
   input  logic head_valid,
   input  logic head_write,
   input  logic [PAGE_BITS-1:0] head_page,
@@ -237,7 +237,7 @@ module rmu_csr
     case (axil_araddr[11:2])
       ADDR_ID: read_value = ID_VALUE;
       ADDR_CTRL: read_value = {31'd0, count_enable};
-      ADDR_STATUS: read_value = {29'd0, l2_open, head_valid, &init_done};
+      ADDR_STATUS: read_value = {29'd0, l2_open, head_valid, init_done};
       ADDR_EPOCH_LENGTH: read_value = epoch_length;
       ADDR_READ_THRESHOLD: read_value = {24'd0, read_threshold};
       ADDR_WRITE_THRESHOLD: read_value = {24'd0, write_threshold};

@@ -11,7 +11,7 @@ module rmu_ingress
   input  logic reset,
   input  logic reset_ready,
   input  logic scan_en,
-  input  logic [1:0] init_done,
+  input  logic init_done,
   input  logic l2_open,
 
   input  logic l2_rd_valid,
@@ -143,7 +143,7 @@ module rmu_ingress
       banks_ready <= 1'b0;
       channels_open <= 1'b0;
     end else begin
-      banks_ready <= &init_done;
+      banks_ready <= init_done;
       channels_open <= l2_open;
     end
   end

@@ -11,7 +11,7 @@ module rmu_tracker
   input  logic                          reset,
   input  logic                          reset_ready,
   input  logic                          scan_en,
-  input  logic [1:0]                    init_done,
+  input  logic                          init_done,
 
   input  logic                          ce_cmd_valid,
   output logic                          ce_cmd_ready,

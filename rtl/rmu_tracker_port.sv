@@ -13,7 +13,7 @@ module rmu_tracker_port
   input  logic                   reset,
   input  logic                   reset_ready,
   input  logic                   scan_en,
-  input  logic [1:0]             init_done,
+  input  logic                   init_done,
 
   input  logic                   ce_cmd_valid,
   output logic                   ce_cmd_ready,
@@ -126,7 +126,7 @@ module rmu_tracker_port
     end else begin
       command_credits_west <= credits_next;
       command_return_west <= command_return;
-      command_enable_west <= &init_done;
+      command_enable_west <= init_done;
     end
   end
 
