@@ -638,6 +638,18 @@ logic that serves no function, among it DR-29's.
        reset taken exactly at R5 + ``INIT_CYCLES`` + 1), ``+test=reset_core``,
        the ``STATUS`` reads of every test, the four-state simulation, and the
        mutant draws
+   * - DR-35
+     - The register block sends each bank its own counter query, valid only
+       when the query's bank bit names that bank, and the bank then checked
+       the bank bit again and kept it with the pending query. The check is
+       always true when the query is valid, so the bank field (a register
+       for each bank in the register block, and one in each bank) does
+       nothing (survivor 92 of draw 11).
+     - minor
+     - Release 1.2: the bank field leaves the query, and a bank takes any
+       valid query it is sent.
+     - ``counter_sweep`` (4,096 queries over both banks and kinds),
+       ``counter_way_address``, ``epoch_hot``, and the mutant draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

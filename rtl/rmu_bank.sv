@@ -458,7 +458,7 @@ module rmu_bank
           init_done <= 1'b1;
         end
       end
-      if (query.valid && (query.bank == 1'(BANK))) begin
+      if (query.valid) begin
         query_pending <= query;
       end else if (choose_query) begin
         query_pending.valid <= 1'b0;

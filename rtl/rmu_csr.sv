@@ -424,7 +424,6 @@ module rmu_csr
 
     always_ff @(posedge clk) begin
       request.valid <= query_start && query_fields[16] == 1'(b);
-      request.bank <= query_fields[16];
       request.set <= query_fields[7:0];
       request.way <= query_fields[9:8];
       request.write <= query_fields[17];

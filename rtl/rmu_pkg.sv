@@ -106,7 +106,6 @@ package rmu_pkg;
 
   typedef struct packed {
     logic valid;
-    logic bank;
     logic [SET_BITS-1:0] set;
     logic [1:0] way;
     logic write;
