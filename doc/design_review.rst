@@ -650,6 +650,23 @@ logic that serves no function, among it DR-29's.
        valid query it is sent.
      - ``counter_sweep`` (4,096 queries over both banks and kinds),
        ``counter_way_address``, ``epoch_hot``, and the mutant draws
+   * - DR-36
+     - Survivor 92 of draw 5 (``choose_head`` stuck at 1 in bank 0's
+       counter issue) reads the read-counter macro in cycles whose word
+       nothing uses. The RTL itself reads a counter macro only for an
+       install, a query or a request of that kind, each of which uses the
+       word at Steer, so those reads are the mutant's own. The Read-stage
+       registers behind each counter macro (the word, its address and its
+       forwarding, stale and epoch flags, 74 flops) were loaded in every
+       cycle, although nothing uses them after a cycle without a read.
+     - minor (power)
+     - Release 1.2: those registers get a clock gate through the wrapper,
+       enabled by the read of the cycle before or by the reset. The read
+       enable stays as it was.
+     - ``epoch_hot``, ``counter_sweep``, ``counter_way_address``,
+       ``review_install_counts`` and ``bank_commit_count`` (exact counts),
+       the equivalence check and four-state simulation of the full flow,
+       and the mutant draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -172,6 +172,7 @@ module amiens_rmu
   rmu_bank #(.BANK(0)) u_bank0 (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .queue_valid        (queue_valid[0]),
     .queue_head         (queue_head[0]),
     .queue_pop          (queue_pop[0]),
@@ -202,6 +203,7 @@ module amiens_rmu
   rmu_bank #(.BANK(1)) u_bank1 (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .queue_valid        (queue_valid[1]),
     .queue_head         (queue_head[1]),
     .queue_pop          (queue_pop[1]),

@@ -11,6 +11,7 @@ module rmu_bank
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   input  logic                          queue_valid,
   input  request_t                      queue_head,
@@ -412,6 +413,7 @@ module rmu_bank
     rmu_bank_counter u_counter (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .issue_valid     (counter_issue[k]),
       .issue_address   (next_operation.request.set[SET_BITS-1:1]),
       .steer_increment (counter_increment[k]),

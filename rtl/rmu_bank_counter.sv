@@ -8,6 +8,7 @@ module rmu_bank_counter
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     issue_valid,
   input  logic [SET_BITS-2:0]      issue_address,
@@ -92,16 +93,32 @@ module rmu_bank_counter
     end
   end
 
+  // The word registers are clocked only after a read, because nothing uses them in other cycles
+  logic word_clk;
+
+  rmu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch_valid || reset),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
+    end else begin
+      word_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (reset) begin
       word_address <= '0;
       word_data <= '0;
       word_forwarded <= 1'b0;
       word_stale <= 1'b0;
       word_epoch <= 1'b0;
     end else begin
-      word_valid <= fetch_valid;
       word_address <= fetch_address;
       if (forward_writeback) begin
         word_data <= writeback_data;
