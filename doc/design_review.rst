@@ -660,9 +660,12 @@ logic that serves no function, among it DR-29's.
        forwarding, stale and epoch flags, 74 flops) were loaded in every
        cycle, although nothing uses them after a cycle without a read.
      - minor (power)
-     - Release 1.2: those registers get a clock gate through the wrapper,
-       enabled by the read of the cycle before or by the reset. The read
-       enable stays as it was.
+     - Release 1.2: the word and its forwarding and stale flags get a clock
+       gate through the wrapper, enabled by the read of the cycle before or
+       by the reset. The address and epoch stay on the free clock, because
+       flat synthesis shares them with the other counter and with the
+       bank's Read-stage set, and gating them cost about 40 flops a bank.
+       The read enable stays as it was.
      - ``epoch_hot``, ``counter_sweep``, ``counter_way_address``,
        ``review_install_counts`` and ``bank_commit_count`` (exact counts),
        the equivalence check and four-state simulation of the full flow,

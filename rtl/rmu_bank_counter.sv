@@ -93,7 +93,9 @@ module rmu_bank_counter
     end
   end
 
-  // The word registers are clocked only after a read, because nothing uses them in other cycles
+  // The word registers are clocked only after a read, because nothing uses them in other cycles.
+  // Address and epoch stay on the free clock: they equal the other counter's (the address also the
+  // bank's Read-stage set), and synthesis keeps one copy of each.
   logic word_clk;
 
   rmu_clock_gate u_word_gate (
@@ -106,20 +108,21 @@ module rmu_bank_counter
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
+      word_address <= '0;
+      word_epoch <= 1'b0;
     end else begin
       word_valid <= fetch_valid;
+      word_address <= fetch_address;
+      word_epoch <= epoch;
     end
   end
 
   always_ff @(posedge word_clk) begin
     if (reset) begin
-      word_address <= '0;
       word_data <= '0;
       word_forwarded <= 1'b0;
       word_stale <= 1'b0;
-      word_epoch <= 1'b0;
     end else begin
-      word_address <= fetch_address;
       if (forward_writeback) begin
         word_data <= writeback_data;
       end else if (forward_written) begin
@@ -129,7 +132,6 @@ module rmu_bank_counter
       end
       word_forwarded <= (forward_writeback || forward_written) && !epoch_tick;
       word_stale <= stale[fetch_address] || (swept_valid && (swept_address == fetch_address));
-      word_epoch <= epoch;
     end
   end
 
