@@ -33,7 +33,7 @@ export FLOW_DIR NUM_CORES DONT_USE_CELLS
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all synth floorplan pdn place scan cts route fix final test early ci signoff check-floorplan floorplan-case picture clean-flow FORCE
-.PHONY: four-state four-state-case check-scan check-final slvt-case scan-check-case scan-sim scan-sim-case
+.PHONY: unit-counts four-state four-state-case check-scan check-final slvt-case scan-check-case scan-sim scan-sim-case
 all: place
 
 # Input stamps
@@ -200,6 +200,14 @@ layout-compare-case: $(FLOW_DIR)/3_place.odb
 	else \
 	  cat $(FLOW_DIR)/layout_compare_case.log; echo "layout comparison failed, but not on the moved SRAM"; exit 1; \
 	fi
+
+# Cells and flops by unit, from a synthesis that keeps the hierarchy for counting only
+UNIT_DIR ?= build/unit_counts
+unit-counts:
+	mkdir -p $(UNIT_DIR)
+	UNIT_RTL="$(abspath $(RTL_FILES))" UNIT_OUT=$(abspath $(UNIT_DIR)) \
+	  yosys -m slang -c scripts/unit_counts.tcl > $(UNIT_DIR)/unit_counts.log
+	python3 scripts/unit_counts.py $(UNIT_DIR)/unit_stat.json | tee $(UNIT_DIR)/units.txt
 
 # Four-state simulation of the synthesized netlist in Icarus
 four-state: $(FLOW_DIR)/1_synth.odb
