@@ -1,9 +1,4 @@
-# Cell and flop counts by unit at synthesis, with the hierarchy kept for counting only
-#
-# The flow synthesizes flat, which merges logic across units and removes what a
-# unit drives but nobody reads. Here each module is mapped on its own with the
-# flow's kit, corner and bans, so a unit keeps such logic and the totals come out
-# somewhat above the flat netlist's. Run by make unit-counts.
+# Cells and flops by unit at synthesis, with the hierarchy kept for counting only (make unit-counts)
 yosys -import
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
