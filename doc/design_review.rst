@@ -670,6 +670,24 @@ logic that serves no function, among it DR-29's.
        ``review_install_counts`` and ``bank_commit_count`` (exact counts),
        the equivalence check and four-state simulation of the full flow,
        and the mutant draws
+   * - DR-37
+     - Registers that are read only while a valid bit or a count covers
+       them, and that are always written before that, were reset all the
+       same: the replay buffer's requests, held slots and its same-page and
+       age matrices, the install queue's places and sets, and the counters'
+       write-back and written words. No ASAP7 flop has a synchronous reset,
+       so each such bit costs a gate in front of its flop. Survivors 108 of
+       draw 23 and 100 of draw 532 (the same-page reset) and 23 of draw 638
+       (a set of the install queue) change only such a reset.
+     - minor
+     - Release 1.2: those registers lose their reset, and their valid bits,
+       count and occupancy keep theirs. The counters' write-back and
+       written addresses keep their reset (survivor 21 of draw 638),
+       because flat synthesis shares them with the bank's Read-stage set
+       and way-write set, which are reset with their operation.
+     - every bench run, the four-state simulation of the synthesized
+       netlist (``make four-state``), the gate simulation from random
+       starts in sign-off, and the mutant draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -180,22 +180,25 @@ module rmu_bank_counter
   assign steer_saturated = lane_value == '1;
 
   // Write-back and the word written last
+  // The data words are used only with their valid bits and need no reset. The addresses keep
+  // theirs, because synthesis shares them with the bank's way-write set, which is reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
       writeback_address <= '0;
-      writeback_data <= '0;
       written_valid <= 1'b0;
       written_address <= '0;
-      written_data <= '0;
     end else begin
       writeback_valid <= word_valid && (steer_increment || steer_clear);
       writeback_address <= word_address;
-      writeback_data <= next_word;
       written_valid <= writeback_valid && !epoch_tick;
       written_address <= writeback_address;
-      written_data <= writeback_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_data <= next_word;
+    written_data <= writeback_data;
   end
 
   // Epoch and stale flags

@@ -36,25 +36,26 @@ module rmu_bank_install_queue
   always_ff @(posedge clk) begin
     if (reset) begin
       used <= '0;
-      places[0] <= '0;
-      places[1] <= '0;
-      sets[0] <= '0;
-      sets[1] <= '0;
     end else begin
-      if (pop) begin
-        places[0] <= places[1];
-        sets[0] <= sets[1];
-      end
-      if (push.valid) begin
-        if (used - pop == 2'd0) begin
-          places[0] <= push;
-          sets[0] <= push_hash[SET_BITS:1];
-        end else begin
-          places[1] <= push;
-          sets[1] <= push_hash[SET_BITS:1];
-        end
-      end
       used <= used + push.valid - pop;
+    end
+  end
+
+  // A place is read only while the count covers it, and a push writes it first, so the places
+  // need no reset.
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      places[0] <= places[1];
+      sets[0] <= sets[1];
+    end
+    if (push.valid) begin
+      if (used - pop == 2'd0) begin
+        places[0] <= push;
+        sets[0] <= push_hash[SET_BITS:1];
+      end else begin
+        places[1] <= push;
+        sets[1] <= push_hash[SET_BITS:1];
+      end
     end
   end
 

@@ -125,22 +125,12 @@ module rmu_bank_replay
       waiting <= '0;
       held <= '0;
       in_flight <= '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        requests[e] <= '0;
-        held_slot[e] <= '0;
-        older_same_page[e] <= '0;
-        older[e] <= '0;
-      end
     end else begin
       waiting <= waiting & ~wake;
       held <= held & ~released;
 
       if (select_taken) begin
         in_flight[select_index] <= 1'b1;
-      end
-
-      for (int e = 0; e < ENTRIES; e++) begin
-        older_same_page[e] <= older_same_page[e] & ~leaving;
       end
 
       if (retire) begin
@@ -151,18 +141,33 @@ module rmu_bank_replay
       if (allocate || repark) begin
         waiting[park_index] <= park_wait;
         held[park_index] <= park_held;
-        held_slot[park_index] <= park_slot;
         in_flight[park_index] <= 1'b0;
       end
 
       if (allocate) begin
         entry_valid[free_index] <= 1'b1;
-        requests[free_index] <= allocate_request;
-        older_same_page[free_index] <= allocate_older;
-        older[free_index] <= '0;
-        for (int j = 0; j < ENTRIES; j++) begin
-          older[j][free_index] <= entry_valid[j];
-        end
+      end
+    end
+  end
+
+  // Entry contents
+  // They are read only while their entry is valid, and an allocation writes them all, so they
+  // need no reset.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      older_same_page[e] <= older_same_page[e] & ~leaving;
+    end
+
+    if (allocate || repark) begin
+      held_slot[park_index] <= park_slot;
+    end
+
+    if (allocate) begin
+      requests[free_index] <= allocate_request;
+      older_same_page[free_index] <= allocate_older;
+      older[free_index] <= '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        older[j][free_index] <= entry_valid[j];
       end
     end
   end
