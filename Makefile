@@ -433,6 +433,47 @@ signoff-case: $(FLOW_DIR)/1_synth.odb
 	  echo "sign-off table failed, but not on the four-state part alone"; exit 1; \
 	fi
 
+# Bank 0 alone: updates into its one-place update queue while Issue is held by the init sweep
+# and back to back, a core reset with the place full and with an update offered at the reset
+# edge, and read counters after reads spread over idle cycles (tests/rmu_bank_update_tb.sv)
+.PHONY: bank-update-test bank-update-case init-reset-test init-reset-case
+CASE_DIR := build/tests/cases
+bank-update-test:
+	tests/run_bank_test.sh rmu_bank_update_tb
+
+# The same test on a bank whose update place takes an update without its ready, which it must reject
+bank-update-case:
+	rm -rf $(CASE_DIR)/ready_ignored && mkdir -p $(CASE_DIR)/ready_ignored && cp -r rtl $(CASE_DIR)/ready_ignored/
+	sed -i 's/if (update.valid && update_ready) begin/if (update.valid) begin/' $(CASE_DIR)/ready_ignored/rtl/rmu_bank.sv
+	if BANK_TEST_DIR=$(CASE_DIR)/ready_ignored/sim tests/run_bank_test.sh rmu_bank_update_tb \
+	    $(CASE_DIR)/ready_ignored/rtl > $(CASE_DIR)/ready_ignored.log; then \
+	  echo "bank update test accepted a place that ignores its ready"; exit 1; \
+	elif grep -q '^BENCH FAIL.*update never taken' $(CASE_DIR)/ready_ignored.log; then \
+	  echo "bank update test rejected the place that ignores its ready, as it must"; \
+	else \
+	  echo "bank update test failed, but not on the update place"; exit 1; \
+	fi
+
+# Both banks' init_done and sweep compared at every edge through core resets in and just after
+# the sweep, a register reset and test mode, with ce_cmd_ready at R5 + INIT_CYCLES
+# (tests/amiens_rmu_init_reset_tb.sv)
+init-reset-test:
+	tests/run_top_test.sh amiens_rmu_init_reset_tb
+
+# The same test with bank 1 reset one edge early, which it must reject
+init-reset-case:
+	rm -rf $(CASE_DIR)/bank1_early && mkdir -p $(CASE_DIR)/bank1_early && cp -r rtl $(CASE_DIR)/bank1_early/
+	awk '/u_bank1 \(/ { found = 1 } found && /\.reset +\(core_reset\)/ { sub(/\(core_reset\)/, "(core_reset_ready)"); found = 0 } { print }' \
+	  rtl/amiens_rmu.sv > $(CASE_DIR)/bank1_early/rtl/amiens_rmu.sv
+	if TOP_TEST_DIR=$(CASE_DIR)/bank1_early/sim tests/run_top_test.sh amiens_rmu_init_reset_tb \
+	    $(CASE_DIR)/bank1_early/rtl > $(CASE_DIR)/bank1_early.log; then \
+	  echo "init test accepted bank 1 leaving reset early"; exit 1; \
+	elif grep -q '^BENCH FAIL: [0-9]* edges with the banks apart' $(CASE_DIR)/bank1_early.log; then \
+	  echo "init test rejected bank 1 leaving reset early, as it must"; \
+	else \
+	  echo "init test failed, but not on the banks' sweeps"; exit 1; \
+	fi
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
