@@ -516,6 +516,8 @@ Found after release
 Two findings came after release 1.0, when the sign-off mutant check was run
 at other draws than its default. One was in the testbench, and the other is
 logic that serves no function. Neither changed the RTL or the layout.
+The rows from DR-32 on are the RTL revision of release 1.2, which removes
+logic that serves no function, among it DR-29's.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +597,97 @@ logic that serves no function. Neither changed the RTL or the layout.
      - the ECO's clocks check in the release run of 1.1: 48.1 ps at TT in
        the ECO, 45.5 ps in the frozen block (runs/release_1_1.rst), after
        the first build's failing case (runs/release_1_1_first.rst)
+   * - DR-32
+     - The bank's update queue has two places, but the tracker sends a bank
+       one in-place update at a time and waits for its update done, so the
+       second place, its shift and bit 1 of the count are never used (DR-29,
+       and survivors 13 of draw 5, 98 of draw 11, 14, 93 and 98 of draw
+       638). Its safety also rested on that rule of the tracker and an
+       assertion, not on the queue.
+     - minor
+     - Release 1.2: the queue becomes one place with a ready (the place is
+       empty), and the tracker keeps an update offered until the bank's
+       ready takes it, so no timing of the tracker can overwrite the place.
+       The bank's unused ``update_credit`` output goes too.
+     - ``+test=migration``, ``tracker_slots`` (twelve commits back to
+       back), ``bank_commit_count``, the mutant draws, and the unit flop
+       counts (runs/rtl_revision_1_2.rst)
+   * - DR-33
+     - The ingress registers the hashed request of each channel whole, write
+       flag included, but the flag is the channel's own constant, so the
+       write channel's flag register always holds 1 and the read channel's
+       0 (survivor 17 of draw 11, the write flag stuck at 1).
+     - minor
+     - Release 1.2: the flag is no longer registered. Each channel's hashed
+       request takes it as a constant beside the registered tag, page,
+       offset and set.
+     - every bench run (reads and writes on both channels), and the mutant
+       draws
+   * - DR-34
+     - The ingress, the tracker's command port and ``STATUS[0]`` each wait
+       for the AND of both banks' ``init_done``. Both banks leave the same
+       core reset and clear their 256 sets in the same cycles, with nothing
+       able to take an Issue slot before they finish, so the two bits are
+       equal in every cycle and one input of each AND does nothing
+       (survivor 22 of draw 532, bank 0's bit stuck at 1 in the ingress).
+     - minor
+     - Release 1.2: each reader takes one bank's bit, the ingress and the
+       tracker bank 0's and the registers at the east end bank 1's, which
+       also shortens the register's wire.
+     - ``queue_reset_burst`` (the first copy-engine command after each core
+       reset taken exactly at R5 + ``INIT_CYCLES`` + 1), ``+test=reset_core``,
+       the ``STATUS`` reads of every test, the four-state simulation, and the
+       mutant draws
+   * - DR-35
+     - The register block sends each bank its own counter query, valid only
+       when the query's bank bit names that bank, and the bank then checked
+       the bank bit again and kept it with the pending query. The check is
+       always true when the query is valid, so the bank field (a register
+       for each bank in the register block, and one in each bank) does
+       nothing (survivor 92 of draw 11).
+     - minor
+     - Release 1.2: the bank field leaves the query, and a bank takes any
+       valid query it is sent.
+     - ``counter_sweep`` (4,096 queries over both banks and kinds),
+       ``counter_way_address``, ``epoch_hot``, and the mutant draws
+   * - DR-36
+     - Survivor 92 of draw 5 (``choose_head`` stuck at 1 in bank 0's
+       counter issue) reads the read-counter macro in cycles whose word
+       nothing uses. The RTL itself reads a counter macro only for an
+       install, a query or a request of that kind, each of which uses the
+       word at Steer, so those reads are the mutant's own. The Read-stage
+       registers behind each counter macro (the word, its address and its
+       forwarding, stale and epoch flags, 74 flops) were loaded in every
+       cycle, although nothing uses them after a cycle without a read.
+     - minor (power)
+     - Release 1.2: the word and its forwarding and stale flags get a clock
+       gate through the wrapper, enabled by the read of the cycle before or
+       by the reset. The address and epoch stay on the free clock, because
+       flat synthesis shares them with the other counter and with the
+       bank's Read-stage set, and gating them cost about 40 flops a bank.
+       The read enable stays as it was.
+     - ``epoch_hot``, ``counter_sweep``, ``counter_way_address``,
+       ``review_install_counts`` and ``bank_commit_count`` (exact counts),
+       the equivalence check and four-state simulation of the full flow,
+       and the mutant draws
+   * - DR-37
+     - Registers that are read only while a valid bit or a count covers
+       them, and that are always written before that, were reset all the
+       same: the replay buffer's requests, held slots and its same-page and
+       age matrices, the install queue's places and sets, and the counters'
+       write-back and written words. No ASAP7 flop has a synchronous reset,
+       so each such bit costs a gate in front of its flop. Survivors 108 of
+       draw 23 and 100 of draw 532 (the same-page reset) and 23 of draw 638
+       (a set of the install queue) change only such a reset.
+     - minor
+     - Release 1.2: those registers lose their reset, and their valid bits,
+       count and occupancy keep theirs. The counters' write-back and
+       written addresses keep their reset (survivor 21 of draw 638),
+       because flat synthesis shares them with the bank's Read-stage set
+       and way-write set, which are reset with their operation.
+     - every bench run, the four-state simulation of the synthesized
+       netlist (``make four-state``), the gate simulation from random
+       starts in sign-off, and the mutant draws
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

@@ -570,7 +570,7 @@ logic in front of the wire:
        update done back to the tracker
      - bank to centre
      - about 100
-   * - in-place update to the page's bank
+   * - in-place update to the page's bank, and the bank's update ready back
      - centre to bank
      - about 100
    * - copy-engine commands and responses
@@ -586,7 +586,8 @@ logic in front of the wire:
        query results and statistics back
      - east end to banks
      - up to about 215
-   * - ``init_done`` to ingress, tracker and registers
+   * - ``init_done`` of bank 0 to ingress and tracker, and of bank 1 to
+       the registers
      - bank to centre and east end
      - up to about 215
 

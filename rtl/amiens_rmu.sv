@@ -123,12 +123,15 @@ module amiens_rmu
   logic [1:0] init_done;
   logic l2_open;
 
+  // Both banks leave the same reset and run the same sweep, so their init_done bits are equal in
+  // every cycle. Ingress and tracker read bank 0's, the registers at the east end bank 1's.
+
   rmu_ingress u_ingress (
     .clk         (clk),
     .reset       (core_reset),
     .reset_ready (core_reset_ready),
     .scan_en     (scan_en),
-    .init_done   (init_done),
+    .init_done   (init_done[0]),
     .l2_open     (l2_open),
     .l2_rd_valid (l2_rd_valid),
     .l2_rd_ready (l2_rd_ready),
@@ -148,7 +151,7 @@ module amiens_rmu
   count_event_t [1:0] steer_count;
   install_t [1:0] update;
   logic [1:0] update_done;
-  logic [1:0] update_credit;
+  logic [1:0] update_ready;
   egress_entry_t [1:0] egress_entry;
   logic [1:0][1:0] egress_push;
   logic [1:0][1:0] egress_accept;
@@ -169,14 +172,15 @@ module amiens_rmu
   rmu_bank #(.BANK(0)) u_bank0 (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .queue_valid        (queue_valid[0]),
     .queue_head         (queue_head[0]),
     .queue_pop          (queue_pop[0]),
     .slot_view          (slot_view),
     .steer_count        (steer_count[0]),
     .update             (update[0]),
+    .update_ready       (update_ready[0]),
     .update_done        (update_done[0]),
-    .update_credit      (update_credit[0]),
     .egress_entry       (egress_entry[0]),
     .egress_push        (egress_push[0]),
     .egress_accept      (egress_accept[0]),
@@ -199,14 +203,15 @@ module amiens_rmu
   rmu_bank #(.BANK(1)) u_bank1 (
     .clk                (clk),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .queue_valid        (queue_valid[1]),
     .queue_head         (queue_head[1]),
     .queue_pop          (queue_pop[1]),
     .slot_view          (slot_view),
     .steer_count        (steer_count[1]),
     .update             (update[1]),
+    .update_ready       (update_ready[1]),
     .update_done        (update_done[1]),
-    .update_credit      (update_credit[1]),
     .egress_entry       (egress_entry[1]),
     .egress_push        (egress_push[1]),
     .egress_accept      (egress_accept[1]),
@@ -314,7 +319,7 @@ module amiens_rmu
     .reset             (core_reset),
     .reset_ready       (core_reset_ready),
     .scan_en           (scan_en),
-    .init_done         (init_done),
+    .init_done         (init_done[0]),
     .ce_cmd_valid      (ce_cmd_valid),
     .ce_cmd_ready      (ce_cmd_ready),
     .ce_cmd_op         (ce_cmd_op),
@@ -336,6 +341,7 @@ module amiens_rmu
     .accept_pulse      (accept_pulse),
     .lane_count        (lane_count),
     .update            (update),
+    .update_ready      (update_ready),
     .update_done       (update_done),
     .table_valid       (fill_table_valid),
     .table_page        (fill_table_page),
@@ -405,7 +411,7 @@ module amiens_rmu
     .hot_pop            (hot_pop),
     .query              (query),
     .l2_open            (l2_open),
-    .init_done          (init_done),
+    .init_done          (init_done[1]),
     .head_valid         (hot_head_valid),
     .head_write         (hot_head_write),
     .head_page          (hot_head_page),

@@ -8,6 +8,7 @@ module rmu_bank_counter
 (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     scan_en,
 
   input  logic                     issue_valid,
   input  logic [SET_BITS-2:0]      issue_address,
@@ -92,17 +93,36 @@ module rmu_bank_counter
     end
   end
 
+  // The word registers are clocked only after a read, because nothing uses them in other cycles.
+  // Address and epoch stay on the free clock: they equal the other counter's (the address also the
+  // bank's Read-stage set), and synthesis keeps one copy of each.
+  logic word_clk;
+
+  rmu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (fetch_valid || reset),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       word_valid <= 1'b0;
       word_address <= '0;
-      word_data <= '0;
-      word_forwarded <= 1'b0;
-      word_stale <= 1'b0;
       word_epoch <= 1'b0;
     end else begin
       word_valid <= fetch_valid;
       word_address <= fetch_address;
+      word_epoch <= epoch;
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (reset) begin
+      word_data <= '0;
+      word_forwarded <= 1'b0;
+      word_stale <= 1'b0;
+    end else begin
       if (forward_writeback) begin
         word_data <= writeback_data;
       end else if (forward_written) begin
@@ -112,7 +132,6 @@ module rmu_bank_counter
       end
       word_forwarded <= (forward_writeback || forward_written) && !epoch_tick;
       word_stale <= stale[fetch_address] || (swept_valid && (swept_address == fetch_address));
-      word_epoch <= epoch;
     end
   end
 
@@ -161,22 +180,25 @@ module rmu_bank_counter
   assign steer_saturated = lane_value == '1;
 
   // Write-back and the word written last
+  // The data words are used only with their valid bits and need no reset. The addresses keep
+  // theirs, because synthesis shares them with the bank's way-write set, which is reset.
   always_ff @(posedge clk) begin
     if (reset) begin
       writeback_valid <= 1'b0;
       writeback_address <= '0;
-      writeback_data <= '0;
       written_valid <= 1'b0;
       written_address <= '0;
-      written_data <= '0;
     end else begin
       writeback_valid <= word_valid && (steer_increment || steer_clear);
       writeback_address <= word_address;
-      writeback_data <= next_word;
       written_valid <= writeback_valid && !epoch_tick;
       written_address <= writeback_address;
-      written_data <= writeback_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_data <= next_word;
+    written_data <= writeback_data;
   end
 
   // Epoch and stale flags
