@@ -43,6 +43,17 @@ reason = "asynchronous reset pins, each through a three-stage synchronizer on it
 [power]
 mode = "func"
 
+# Project tests outside the locked bench
+[[extra_bench]]
+top = "amiens_rmu_irq_reset_tb"
+files = ["tests/amiens_rmu_irq_reset_tb.sv"]
+plusargs = ["+test=irq_reset"]
+
+[[extra_bench]]
+top = "amiens_rmu_counter_tb"
+files = ["tests/amiens_rmu_counter_tb.sv"]
+plusargs = ["+test=install_pair,saturated_report"]
+
 # Lockup latches between scan chain segments
 [[allow]]
 what = "latch"
