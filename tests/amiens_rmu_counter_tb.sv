@@ -3,6 +3,7 @@ module amiens_rmu_counter_tb;
 
   localparam bit [11:0] REG_CTRL = 12'h004;
   localparam bit [11:0] REG_READ_THRESHOLD = 12'h010;
+  localparam bit [11:0] REG_WRITE_THRESHOLD = 12'h014;
   localparam bit [11:0] REG_HOT_HEAD = 12'h020;
   localparam bit [11:0] REG_L2_RESUME = 12'h038;
 
@@ -25,7 +26,9 @@ module amiens_rmu_counter_tb;
   wire         l2_rd_ready;
   logic [47:0] l2_rd_addr = '0;
   logic [7:0]  l2_rd_tag = '0;
+  logic        l2_wr_valid = 1'b0;
   wire         l2_wr_ready;
+  logic [47:0] l2_wr_addr = '0;
   wire [1:0]   hbm_valid;
   wire [79:0]  hbm_addr;
   wire [1:0]   hbm_write;
@@ -76,9 +79,9 @@ module amiens_rmu_counter_tb;
     .l2_rd_ready       (l2_rd_ready),
     .l2_rd_addr        (l2_rd_addr),
     .l2_rd_tag         (l2_rd_tag),
-    .l2_wr_valid       (1'b0),
+    .l2_wr_valid       (l2_wr_valid),
     .l2_wr_ready       (l2_wr_ready),
-    .l2_wr_addr        (48'd0),
+    .l2_wr_addr        (l2_wr_addr),
     .l2_wr_tag         (8'd0),
     .hbm_valid         (hbm_valid),
     .hbm_ready         (2'b11),
@@ -137,7 +140,11 @@ module amiens_rmu_counter_tb;
     .axil_rresp        (axil_rresp)
   );
 
+  // The simulator ends the time step after $finish, so the flag keeps a pass from being printed
+  bit failed = 1'b0;
+
   function automatic void fail(string message);
+    failed = 1'b1;
     $display("BENCH FAIL: %s", message);
     $finish;
   endfunction
@@ -227,7 +234,7 @@ module amiens_rmu_counter_tb;
     end
   end
 
-  // L2 read channel
+  // L2 channels
   task automatic send_read(bit [31:0] page, bit [15:0] offset);
     @(negedge clk);
     l2_rd_valid = 1'b1;
@@ -235,6 +242,15 @@ module amiens_rmu_counter_tb;
     do @(posedge clk); while (!l2_rd_ready);
     @(negedge clk);
     l2_rd_valid = 1'b0;
+  endtask
+
+  task automatic send_write(bit [31:0] page, bit [15:0] offset);
+    @(negedge clk);
+    l2_wr_valid = 1'b1;
+    l2_wr_addr = {page, offset};
+    do @(posedge clk); while (!l2_wr_ready);
+    @(negedge clk);
+    l2_wr_valid = 1'b0;
   endtask
 
   task automatic wait_left(bit [31:0] page, int count, int limit);
@@ -273,30 +289,45 @@ module amiens_rmu_counter_tb;
     $display("install_pair: bank %0d, three fills answered back to back, every page installed and hit", bank);
   endtask
 
-  // With READ_THRESHOLD 255 the 255th counted read reports and the saturated counter never
-  // reports again in the epoch
+  // With both thresholds at 255 the 255th counted access of a kind reports, and the saturated
+  // counter never reports again in the epoch. Reads and writes go to their own page in each bank,
+  // the writes first, so that no read counter of the bank is saturated while the writes count.
   task automatic saturated_report();
-    bit [31:0] pages [2] = '{32'h0000_0102, 32'h0000_0103};
+    bit [31:0] read_pages [2] = '{32'h0000_0102, 32'h0000_0103};
+    bit [31:0] write_pages [2] = '{32'h0000_0106, 32'h0000_0107};
     bit [31:0] head;
     reg_write(REG_READ_THRESHOLD, 32'd255);
-    foreach (pages[b]) begin
-      send_read(pages[b], 16'h0000);
-      wait_left(pages[b], 1, 200);
+    reg_write(REG_WRITE_THRESHOLD, 32'd255);
+    foreach (read_pages[b]) begin
+      send_read(read_pages[b], 16'h0000);
+      wait_left(read_pages[b], 1, 200);
+      send_write(write_pages[b], 16'h0000);
+      wait_left(write_pages[b], 1, 200);
     end
     for (int i = 1; i < 300; i++) begin
-      send_read(pages[0], 16'(i));
-      send_read(pages[1], 16'(i));
+      foreach (write_pages[b]) begin
+        send_write(write_pages[b], 16'(i));
+      end
     end
-    foreach (pages[b]) begin
-      wait_left(pages[b], 300, 100);
+    foreach (write_pages[b]) begin
+      wait_left(write_pages[b], 300, 100);
+    end
+    for (int i = 1; i < 300; i++) begin
+      foreach (read_pages[b]) begin
+        send_read(read_pages[b], 16'(i));
+      end
+    end
+    foreach (read_pages[b]) begin
+      wait_left(read_pages[b], 300, 100);
     end
     repeat (20) @(posedge clk);
     reg_read(REG_HOT_HEAD, head);
-    if (head[5:0] != 6'd2 || head[31] != 1'b1 || head[30] != 1'b0) begin
-      fail($sformatf("HOT_HEAD reads %h after 300 reads of page %h in bank 0 and of page %h in bank 1 with READ_THRESHOLD 255, expected two read reports (80000002)",
-                     head, pages[0], pages[1]));
+    if (head[5:0] != 6'd4 || head[31] != 1'b1) begin
+      fail($sformatf("HOT_HEAD reads %h after 300 reads and 300 writes of a page of each kind in each bank with both thresholds at 255, expected four reports (80000004 or c0000004)",
+                     head));
+    end else begin
+      $display("saturated_report: one report for each kind and bank after 300 accesses of a page at threshold 255");
     end
-    $display("saturated_report: one report a bank after 300 reads of a page at READ_THRESHOLD 255");
   endtask
 
   initial begin
@@ -314,7 +345,9 @@ module amiens_rmu_counter_tb;
     install_pair(1'b0);
     install_pair(1'b1);
     saturated_report();
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
