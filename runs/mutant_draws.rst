@@ -386,3 +386,149 @@ reference model still queues two hot reports of one edge in egress-lane
 order rather than bank 0 first, and records a copy-engine response when it
 is first presented rather than when it is taken; the tests that depend on
 either check the order or the taking themselves.
+
+Every draw judged again on the 1.2 RTL
+--------------------------------------
+
+The RTL revision of release 1.2 (runs/rtl_revision_1_2.rst) removes the
+logic that several of the survivors above showed to serve no function, and
+gates the counters' Read-stage words. The six draws were judged again on its
+RTL (de6194d) with the locked bench unchanged, one run at a time at four
+cores::
+
+    signoff run signoff/amiens_rmu.toml --only lock,design,bench,coverage,mutants --out build/signoff/test -j 4
+    signoff run signoff/amiens_rmu.toml --only mutants --seed N --out build/signoff/mutants_N -j 4
+
+.. list-table:: Mutants caught at de6194d with the locked bench, over all modules (bar 26 of 30) and in control logic (bar 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Minutes
+   * - default
+     - 29
+     - 19
+     - 29; 94
+     - 4
+   * - 5
+     - 27
+     - 17
+     - 9, 11, 14; 92, 104, 105
+     - 4
+   * - 11
+     - 30
+     - 20
+     - none
+     - 4
+   * - 23
+     - 29
+     - 18
+     - 29; 98, 109
+     - 4
+   * - 532
+     - 28
+     - 18
+     - 9, 20; 95, 108
+     - 4
+   * - 638
+     - 28
+     - 19
+     - 14, 22; 109
+     - 4
+
+All six pass both bars. The survivors of the update queue, the write
+channel's flag, the query's bank field, bank 0's ``init_done`` and the
+resets of data words are gone with the logic they sat on. Several mutants
+are numbered differently from the runs at 91efe61, because the draw follows
+each expression's text and the candidates changed. Draw 11 now catches all
+fifty, after two were set aside by rule and redrawn (one changes only a
+counter macro's reads, the other only scan mode). Draw 532 proved the reset
+term of a counter's new Read-stage clock gate to change nothing, as a
+power-saving enable should.
+
+Each survivor and its answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Draw
+     - Mutant
+     - Answer
+   * - 0, 29
+     - ``u_hot_queue.head[4]`` inverted
+     - Stays, as 1.1's 0, 31.
+   * - 0, 94
+     - ``install_set_busy`` of bank 1 stuck
+     - Stays, as 1.1's 0, 93.
+   * - 5, 9
+     - clock of fill entry 10's page gate inverted
+     - Stays, as before.
+   * - 5, 11
+     - bank 0's write-counter sweep address bit 0 inverted
+     - Stays, as 5, 103 and 104 (a stale word reads as zero whether or not
+       the sweep has written it).
+   * - 5, 14 and 532, 9
+     - ``test_mode`` branch of the core reset synchronizer
+     - Stays, as before.
+   * - 5, 92
+     - ``choose_head`` stuck at 1 in bank 0's counter issue
+     - Stays. Its extra reads come in cycles whose word nothing uses; the
+       RTL reads only for operations that use the word (DR-36).
+   * - 5, 104 and 105, 532, 108
+     - sweep address stepping
+     - Stays, as before.
+   * - 23, 29
+     - fill request priority between banks
+     - Stays, as before.
+   * - 23, 98 and 638, 14
+     - bank 0's install queue writes a place in cycles without a push (the
+       first place at 23, the second at 638)
+     - Stays. The fill unit keeps the last install on its wire between
+       installs and only its valid bit falls, so a place written without a
+       push either takes the install it already holds or is not in use.
+   * - 23, 109
+     - reset value of ``axil_irq`` inverted
+     - New test ``amiens_rmu_irq_reset_tb``: ``axil_irq is 1 at axil_aclk
+       edge 43 with IRQ_ENABLE at 0 (axil_aresetn 0)``. The interface has
+       ``axil_irq`` low from A5 of a register reset, which the locked bench
+       does not sample.
+   * - 532, 20
+     - bank 0's replay age column written in every cycle
+     - Stays, as before.
+   * - 532, 95
+     - the tracker's response credit bypass
+     - Stays, as before.
+   * - 638, 22
+     - reset value of bank 1's counter write-back address
+     - Stays, as 1.1's 638, 21. The reset is kept at no cost (DR-37).
+   * - 638, 109
+     - bank 1's read counter counts writes as well
+     - New test ``saturated_report``: ``HOT_HEAD reads c0000020 after 300
+       reads and 300 writes ... expected four reports``. The extra count
+       reports only while a write counter is saturated at a threshold of
+       255 and the read counter beside it is not, a case that the interface
+       lists and no locked test reaches.
+
+The locked bench cannot gain tests, so the new ones are project tests in
+tests/, run by the sign-off command as ``[[extra_bench]]`` runs
+(amiens_rmu_irq_reset_tb, and amiens_rmu_counter_tb with ``install_pair``
+and ``saturated_report``). Each passed on the RTL and failed with its mutant
+made by hand in a scratch copy of it, with the messages above. They count for
+coverage and mutants, but not at a release, where the locked bench alone
+binds.
+
+The first version of these tests (20388eb) was written from the survivors'
+one-line descriptions and judged again at draw 638, where 14 and 109 still
+survived. The run logs of the instrumented netlist showed what was drawn: 14
+enables the write of the install queue's second place in every cycle, which
+stays as above, and 109 lets bank 1's read counter count writes, which the
+first ``saturated_report`` hid by saturating the read counters at the same
+time. ``saturated_report`` now saturates the write counters first (86b7b4d).
+``install_pair`` was written for a push that always lands in the first place,
+which loses an install (``page 00040202: 0 of 1 requests left egress after 200
+cycles`` with that change made by hand). That is not the drawn mutant, but
+the test stays, because it is the only one that fills the install queue's
+second place.

@@ -400,3 +400,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0
      - 17,128
      - release_1_1.rst
+   * - release 1.2 RTL revision, synthesis only
+     - de6194d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,236
+     - rtl_revision_1_2.rst

@@ -141,12 +141,12 @@ wrong only on the core cycles between `axil_clk` edges, where the register
 block never samples it), a bank 1 install waiting one extra cycle at Issue
 (the interface states no install latency), the reset synchronizer's
 `test_mode` branch (the interface states no reset timing in test mode), and
-the reset or second place of each bank's update queue. That queue has two
-places, but the tracker sends a bank one in-place update at a time, so its
-second place (65 flops a bank in the synthesized netlist) is never used
-and serves no function.
-It stays, since the RTL is frozen. runs/mutant_draws.rst gives every
-survivor and its reason. The reference model queues two hot reports of one
+the background sweep of the counters (a stale word reads as zero whether or
+not the sweep has cleared it). runs/mutant_draws.rst gives every survivor
+and its reason. The RTL revision of release 1.2 removes the logic that the
+survivors showed to serve no function, among it the unused second place of
+each bank's update queue, and gates the counters' Read-stage words
+(runs/rtl_revision_1_2.rst); its layout is not built yet. The reference model queues two hot reports of one
 edge in egress-lane order rather than bank 0's first, and records a
 copy-engine response when it is first presented rather than when it is
 taken; the tests that depend on either check it themselves. The
