@@ -532,3 +532,50 @@ which loses an install (``page 00040202: 0 of 1 requests left egress after 200
 cycles`` with that change made by hand). That is not the drawn mutant, but
 the test stays, because it is the only one that fills the install queue's
 second place.
+
+With the project tests (86b7b4d), the same commands gave:
+
+.. list-table:: Mutants caught at 86b7b4d, locked bench and extra benches, over all modules (bar 26 of 30) and in control logic (bar 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Minutes
+   * - default
+     - 29
+     - 19
+     - 29; 94
+     - 5
+   * - 5
+     - 27
+     - 17
+     - 9, 11, 14; 92, 104, 105
+     - 5
+   * - 11
+     - 30
+     - 20
+     - none
+     - 5
+   * - 23
+     - 29
+     - 19
+     - 29; 98
+     - 5
+   * - 532
+     - 28
+     - 18
+     - 9, 20; 95, 108
+     - 6
+   * - 638
+     - 28
+     - 20
+     - 14, 22
+     - 4
+
+Draw 638's 109 is caught by ``saturated_report``. At draw 23 the control
+draw moved with the added runs: its 109 is now a mutant of bank 1's pending
+counter query, which the locked ``workload`` run catches, so the
+``axil_irq`` mutant is judged by the hand-made run above only. Every
+survivor left is one answered above.

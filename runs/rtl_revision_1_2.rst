@@ -325,9 +325,10 @@ after project tests were added outside it (86b7b4d):
      - FOUR STATE PASS, 12,633 samples of 16 control outputs, known from
        cycle 5 (core) and 22 (registers)
    * - the five other draws, at de6194d and at 86b7b4d
-     - every one passes both bars at de6194d; runs/mutant_draws.rst,
-       section "Every draw judged again on the 1.2 RTL", with an answer for
-       each survivor
+     - every one passes both bars at de6194d and at 86b7b4d (at 86b7b4d:
+       5 27/17, 11 30/20, 23 29/19, 532 28/18, 638 28/20);
+       runs/mutant_draws.rst, section "Every draw judged again on the 1.2
+       RTL", with an answer for each survivor
 
 The same test run at a9bc152 (DR-32 to DR-36, first gate) also passed: lines
 99.868% (1,516 of 1,518), branches 99.414% (509 of 512), mutants 29 of 30 and
