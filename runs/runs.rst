@@ -420,3 +420,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      -
      - 16,735
      - spare_cells.rst
+   * - release 1.2 RTL revision, synthesis only
+     - de6194d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 15,236
+     - rtl_revision_1_2.rst
