@@ -517,7 +517,9 @@ Two findings came after release 1.0, when the sign-off mutant check was run
 at other draws than its default. One was in the testbench, and the other is
 logic that serves no function. Neither changed the RTL or the layout.
 The rows from DR-32 on are the RTL revision of release 1.2, which removes
-logic that serves no function, among it DR-29's.
+logic that serves no function, among it DR-29's. DR-38 to DR-40 are the
+failing cases that were worked through the revision once it was written,
+each with its test.
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +612,9 @@ logic that serves no function, among it DR-29's.
        ready takes it, so no timing of the tracker can overwrite the place.
        The bank's unused ``update_credit`` output goes too.
      - ``+test=migration``, ``tracker_slots`` (twelve commits back to
-       back), ``bank_commit_count``, the mutant draws, and the unit flop
-       counts (runs/rtl_revision_1_2.rst)
+       back), ``bank_commit_count``, ``make bank-update-test`` (the only
+       run in which an update waits on the ready, DR-38), the mutant
+       draws, and the unit flop counts (runs/rtl_revision_1_2.rst)
    * - DR-33
      - The ingress registers the hashed request of each channel whole, write
        flag included, but the flag is the channel's own constant, so the
@@ -688,6 +691,57 @@ logic that serves no function, among it DR-29's.
      - every bench run, the four-state simulation of the synthesized
        netlist (``make four-state``), the gate simulation from random
        starts in sign-off, and the mutant draws
+   * - DR-38
+     - Review of DR-32: a one-place update queue with the bank stalled. We
+       worked the issue priorities through the RTL. Only a pending way
+       write or an install or update of the same set can hold an update
+       back, for about three cycles, and the init sweep for 257. A second
+       update for the same bank cannot be offered while the first waits,
+       because ``update_busy`` masks the bank until its update done, so
+       the tracker's hold on ``update_ready`` never acts in a run from
+       reset. The full bench passes on a copy of the RTL whose tracker
+       ignores the ready, with an assertion that no update is offered while
+       the ready is low.
+     - minor
+     - None to the RTL. The hold stays, because it makes one place safe
+       whatever the tracker sends. A mutant on the hold is expected to
+       survive the locked bench, which cannot reach it, so the unit test
+       below is its test.
+     - ``make bank-update-test`` (two updates offered during the sweep,
+       the second taken after 254 cycles, each applied once; two back to
+       back on cached pages), and ``make bank-update-case``, which fails
+       it on a bank that takes updates without its ready
+   * - DR-39
+     - Review of DR-32 and DR-37: a core reset with an update in the place
+       or offered at the reset edge. The bank and the tracker share the
+       core reset. The ready register resets to 1, so the place reads
+       empty, and its unreset data words are read only through
+       ``choose_update``, which needs the place full. The tracker clears
+       its offer, ``update_busy`` and the slot. The register reset alone
+       touches nothing on the update path.
+     - minor
+     - None. No stale update is taken and no update done is given after
+       the reset.
+     - ``make bank-update-test`` (a reset with the place full and one with
+       an update offered at the reset edge, then installs read back), and
+       ``make four-state`` on the revised netlist, in which the place's
+       data stays unknown for the whole run and no control output is
+       unknown
+   * - DR-40
+     - Review of DR-34: both banks leaving reset. Each reader now takes
+       one bank's ``init_done``, which is right only if both sweeps run in
+       the same cycles after every reset, including a reset during the
+       sweep and resets in test mode.
+     - minor
+     - None. Both banks take the core reset from one synchronizer, and
+       during the sweep only a pending way write, which a reset clears,
+       ranks above it.
+     - ``make init-reset-test``: bank 0 and bank 1 compared on
+       ``init_done``, the sweep set and the pending write at all 6,470
+       edges over power-up, 24 core resets during and just after the sweep,
+       a register reset and resets in test mode, with ``ce_cmd_ready``
+       rising at R5 + 257 after each; ``make init-reset-case`` fails it
+       with bank 1's reset one edge early
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next
