@@ -209,6 +209,27 @@ unit-counts:
 	  yosys -m slang -c scripts/unit_counts.tcl > $(UNIT_DIR)/unit_counts.log
 	python3 scripts/unit_counts.py $(UNIT_DIR)/unit_stat.json | tee $(UNIT_DIR)/units.txt
 
+# Router rule check of the windows that hold no logic cell, which no drc
+# draw of sign-off picks (scripts/window_rule_check.tcl)
+WINDOW_DB ?= $(FLOW_DIR)/6_final.odb
+WINDOW_OUT ?= $(FLOW_DIR)/window_rule_check
+.PHONY: window-rule-check window-rule-check-case
+window-rule-check: $(WINDOW_DB)
+	WINDOW_DB=$(WINDOW_DB) WINDOW_OUT=$(WINDOW_OUT) $(OPENROAD) -log $(WINDOW_OUT).log scripts/window_rule_check.tcl
+
+# The same check on the final database with an M5 wire laid across a supply
+# strap over an SRAM, which it must reject
+window-rule-check-case: $(FLOW_DIR)/6_final.gds
+	$(OPENROAD) -log $(FLOW_DIR)/case_window_short.log tests/cases/window_short.tcl
+	if WINDOW_DB=$(FLOW_DIR)/case_window_short.odb WINDOW_OUT=$(FLOW_DIR)/window_rule_check_case \
+	    $(OPENROAD) -log $(FLOW_DIR)/window_rule_check_case.log scripts/window_rule_check.tcl > /dev/null; then \
+	  echo "window rule check accepted a wire across a strap"; exit 1; \
+	elif grep -q '^window rule check: column [0-9]*, row [0-9]*: Short' $(FLOW_DIR)/window_rule_check_case.log; then \
+	  echo "window rule check rejected the wire across a strap, as it must"; \
+	else \
+	  echo "window rule check failed, but not on the wire across a strap"; exit 1; \
+	fi
+
 # Four-state simulation of the synthesized netlist in Icarus
 four-state: $(FLOW_DIR)/1_synth.odb
 	scripts/four_state_sim.sh
