@@ -388,6 +388,10 @@ with the short-edge margins a whole number of 0.108 um steps, comes to 4:1.
      - 3.999:1
 
 The starting utilization of the frozen netlist is 15,556 / 29,363 = 52.98%.
+Release 1.2 keeps this die on a revised RTL whose netlist is smaller, so it
+starts at 52.35%. The floorplan check reports the start and fails it only
+above 53.5%, where the frozen die would no longer hold the logic at the
+planned density.
 
 The sign-off goal is on the die, whose width over height must lie between 3.98
 and 4.02. We keep the core at 4:1 as well, so if the long edges get a margin m

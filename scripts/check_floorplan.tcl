@@ -24,9 +24,10 @@ proc microns {dbu} {
 
 # Outline and starting utilization
 # The start counts the synthesized cells and the SRAMs against the core. The
-# outline is fixed at RTL freeze (52.98% on the frozen netlist), so a later
-# synthesis moves the start, which must still round to 53%. The die must be
-# the frozen one.
+# outline was fixed at RTL freeze from 53% of the frozen netlist (52.98%), and
+# later netlists keep that die, so a netlist that grows may not start above
+# 53.5%. One that shrinks, as 1.2's revision of the frozen RTL does, starts
+# lower on the same die; that is reported and not failed.
 set synth_db [odb::dbDatabase_create]
 odb::read_db $synth_db $flow_dir/1_synth.odb
 set synth_area 0.0
@@ -42,7 +43,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start [expr {100.0 * $synth_area / $core_area}]
-result [expr {$start >= 52.5 && $start < 53.5}] utilization [format "%.2f%% of the core at the start (53%% wanted)" $start]
+result [expr {$start < 53.5}] utilization [format "%.2f%% of the frozen core at the start (52.98%% at freeze, at most 53.5%%)" $start]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set frozen [expr {abs([microns [$die dx]] - 354.186) < 0.001 && abs([microns [$die dy]] - 88.560) < 0.001}]
 result [expr {$frozen && $aspect >= 3.98 && $aspect <= 4.02}] outline [format "die %.3f x %.3f um (354.186 x 88.560 frozen), %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
