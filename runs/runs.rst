@@ -430,3 +430,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      -
      - 15,236
      - rtl_revision_1_2.rst
+   * - release 1.2, first build: make signoff of cd8cd1a from a clean checkout, frozen block (the ECO not finished when recorded)
+     - cd8cd1a
+     - sign-off of the frozen block; FAIL on record (synthesized cells against 1.1's record) and on the floorplan check's starting utilization (52.35%)
+     - +18.9 (SS, sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0 at the default draw
+     - 10,303
+     - release_1_2_first.rst
