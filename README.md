@@ -52,6 +52,31 @@ command's reports, extracted, one corner a session.
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, signoff/pending empty | SIGNOFF PASS, 30 checks | runs/release_1_1.rst |
 | Own checks | pass, and reject their bad inputs | all pass in `make signoff`, each bad-input case rejected | ECO check 15 of 15, its case rejected | runs/release_1_1.rst |
 
+### Release 1.2, first build
+
+Release 1.2 revises the RTL to remove logic that serves no function
+(runs/rtl_revision_1_2.rst, review rows DR-32 to DR-40), adds 640 spare
+cells in 40 islands for metal-only changes (doc/plan.rst, Spare cells), and
+makes the repair rounds read the port budgets as sign-off does
+(runs/hold_margin_1_2.rst). It is not signed off yet. Its first build, one
+`make signoff` of cd8cd1a from a clean checkout, passed 28 of the sign-off
+command's 29 checks on the frozen block; the record failed on the
+synthesized cell count against 1.1's record, and the floorplan check on a
+starting utilization below its old floor, which the smaller netlist on the
+frozen die gives (runs/release_1_2_first.rst). The figures of the frozen
+block, from that run:
+
+| Figure | 1.1 (4df22bd) | 1.2 first build (cd8cd1a) |
+|---|---|---|
+| Cells and flops at synthesis | 62,290 and 14,203 | 60,978 and 14,070 |
+| Spare cells | none | 640 in 40 islands, 80 of them flops on the chains |
+| Hold buffers by the repair logs | 2,559 + 35 | 2,236 + 71 |
+| Setup, func, SS / TT / FF | +25.0 / +165.5 / +227.9 ps | +18.9 / +164.3 / +239.1 ps |
+| Hold, func and shift, SS / TT / FF | +16.6 / +10.5 / +0.1 ps | +16.0 / +9.8 / +4.1 ps |
+| Cell area | 10,386.1 um2 | 10,303 um2 |
+| Total power at the workload's activity | 101.9 mW | 101.6 mW |
+| Detailed routing at 12 threads | 53 min 50 s | 56 min 52 s (machine shared) |
+
 ### Release 1.0 and release 1.1
 
 | Figure | 1.0 (8db452e, as rebuilt at 1.0.1) | 1.1 (4df22bd) |
@@ -134,6 +159,17 @@ the default draw and seed 7 in each configuration, the other 218 not run.
 The slew round splits a net once, at its median distance, and found two
 nets in this build; it is not a general buffering of long nets.
 
+Open for release 1.2: setup at SS in its first build is +18.9 ps, worse
+than 1.1's +25.0 ps, on bank 1's replay request enable, which the fix
+stage's setup round left above its 10 ps aim; the record must be written
+from a 1.2 build before a release build is judged; the kit-update ECO of
+1.2, the release runs, the hand-off, the layout comparison and the drc
+draws over every window are not yet done. The drc check draws its windows
+by the cells in them, so the 90 windows that hold only SRAMs and the wires
+above them are never drawn at any seed; `make window-rule-check` judges
+those with the router's own rule checker (0 items on 1.1's final
+database).
+
 
 Known weaknesses: mutants that no port test can catch survive at every
 draw. Among them are bit 4 of the hot-page queue's head pointer (the head is
@@ -146,7 +182,10 @@ not the sweep has cleared it). runs/mutant_draws.rst gives every survivor
 and its reason. The RTL revision of release 1.2 removes the logic that the
 survivors showed to serve no function, among it the unused second place of
 each bank's update queue, and gates the counters' Read-stage words
-(runs/rtl_revision_1_2.rst); its layout is not built yet. The reference model queues two hot reports of one
+(runs/rtl_revision_1_2.rst). The tracker's hold of an update until the
+bank's ready never acts in a run from reset, since the tracker already sends
+a bank one update at a time, so a mutant there survives the locked bench;
+`make bank-update-test` is its test (DR-38). The reference model queues two hot reports of one
 edge in egress-lane order rather than bank 0's first, and records a
 copy-engine response when it is first presented rather than when it is
 taken; the tests that depend on either check it themselves. The
@@ -171,6 +210,9 @@ folder before the first run.
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
 | `make floorplan-case`, `slvt-case`, `spare-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
+| `make bank-update-test`, `init-reset-test`, `bank-update-case`, `init-reset-case` | unit tests outside the locked bench of the one-place update queue and of both banks leaving reset, and each on a bad RTL copy, which it must reject |
+| `make window-rule-check`, `window-rule-check-case` | the router's rule check of the windows that hold no logic cell, which the drc check never draws, and the same on a database with a wire across a supply strap, which it must reject |
+| `scripts/drc_windows.py`, `scripts/drc_seed_windows.sh` | the windows that each drc draw judged and their union, and the windows that a seed draws, for choosing seeds |
 | `make spare-list` | every spare cell's name, cell and place by island, and the distance from every standard cell to the nearest island, on the routed database (`SPARE_DB` names another) |
 | `make early` | `signoff run --early` on the placed database |
 | `make kit-update`, `kit-update-cost` | the updated kit built from the installed one, and its cost on a routed database |
@@ -183,7 +225,7 @@ folder before the first run.
 | `make layout-compare`, `layout-compare-case` | outline, rows, SRAM places, power grid, pins and pin order of the final database against release 1.0's, and the comparison on a database with a moved SRAM, which it must reject |
 | `make picture` | the routed layout picture |
 | `make handoff` | the hand-off views of the frozen block and of its ECO (doc/integration.rst) |
-| `.ci/run` | what CI runs: `make test` beside the flow through placement and scan stitching, the four-state simulation, the floorplan and scan checks and the early sign-off |
+| `.ci/run` | what CI runs: `make test` and the unit tests beside the flow through placement and scan stitching, the four-state simulation, the floorplan check and its spare-cell case, the scan check and the early sign-off |
 
 ## Layout of the repository
 
