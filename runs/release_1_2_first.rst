@@ -115,6 +115,11 @@ Not run in this build
 
 The kit-update ECO and its sign-off ran as parts of the same ``make
 signoff`` and had not finished when this record was written. The
-``--record`` and ``--release`` runs, ``make handoff``, ``make
-layout-compare``, the hold-buffer classes and the drc draws over every
-window were not run on this build.
+``--record`` and ``--release`` runs, ``make handoff``, the hold-buffer
+classes and the drc draws over every window were not run on this build.
+
+Two own checks were run on its final database from the project's root at
+8264572, outside ``make signoff``::
+
+    layout-compare: outline, rows, 12 SRAM places, 18 grid layers and 700 pins of .../6_final.odb equal release 1.0's
+    window rule check: 91 windows without logic cells, 0 items, in .../6_final.odb

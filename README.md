@@ -167,8 +167,9 @@ from a 1.2 build before a release build is judged; the kit-update ECO of
 draws over every window are not yet done. The drc check draws its windows
 by the cells in them, so the 90 windows that hold only SRAMs and the wires
 above them are never drawn at any seed; `make window-rule-check` judges
-those with the router's own rule checker (0 items on 1.1's final
-database).
+those with the router's own rule checker (0 items in the 90 such windows of
+1.1's final database and the 91 of 1.2's first build, whose layout also
+equals 1.0's by `make layout-compare`).
 
 
 Known weaknesses: mutants that no port test can catch survive at every
