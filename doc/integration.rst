@@ -347,6 +347,29 @@ chip:
   met with the budgets' minimum outside delay of 0 on every port, as
   before.
 
+Release 1.2: what changes for chip integration
+----------------------------------------------
+
+Release 1.2 revises the RTL inside the block, adds spare cells and changes
+the repair rounds. It is not released yet, and the figures here are from
+its first build (runs/release_1_2_first.rst). For the chip:
+
+- Pins, pin order, outline, SRAM places and the power grid: unchanged.
+  ``make layout-compare`` found the first build's outline, rows, 12 SRAM
+  places, grid and all 700 pins equal to 1.0's.
+- Port budgets, clocks, resets, supplies and every latency at the ports:
+  unchanged. The revision touches only logic that the ports cannot show
+  (the bank's update queue, the ingress write flags, the counters' word
+  registers, resets of data words).
+- Scan: the eight chains keep their ports and lockup latches and now hold
+  14,150 flops, 80 of them spare flops (1.1: 14,203). Test patterns must be
+  made from 1.2's netlist.
+- Spare cells: 640 in 40 islands (see below). They cost nothing at the
+  pins, and a metal-only change can use them.
+- Netlists, SPEF and timing views: all new. Hold inside the block at FF is
+  +4.1 ps in the first build (1.1: +0.1 ps), and the input ports are no
+  longer the worst hold paths.
+
 Hand-off views
 --------------
 
