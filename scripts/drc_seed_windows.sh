@@ -24,7 +24,7 @@ for seed in "${seeds[@]}"; do
   pid=$!
   for ((i = 0; i < 120; i++)); do
     sleep 5
-    count=$(find "$run/drc" -name 'window*.gds' 2>/dev/null | wc -l)
+    count=$(ls "$run"/drc/window*.gds 2>/dev/null | wc -l || true)
     ((count >= 65)) && break
   done
   sleep 5
