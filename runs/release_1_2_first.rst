@@ -110,11 +110,30 @@ hung the port budgets on ``u_bank1.slot_copy[905]``, 2.17 ps later than
 the earliest register near the mean arrival, aimed the inputs that much
 higher, and left 5.01 ps after their second pass.
 
+Kit-update ECO
+--------------
+
+The ECO on the first build's routed database took 47 min and its sign-off
+failed on setup at SS as well as on the record::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.006105 ns (at least 0), u_tracker.decode_select[4]$_DFF_P_/QN to u_tracker.g_mapping[11].u_gate.u_icg/ENA; 3 of 29207 endpoints miss, by 0.01128 ns in all
+
+The three misses end on the enables of the tracker's mapping clock gates,
+which the ECO's setup round left at +10.2 ps by its own reading. Setup at
+TT and FF is +156.7 and +235.7 ps, hold at SS / TT / FF +17.8 / +9.3 /
++5.1 ps in both modes, and shift setup +4,751.0 / +4,818.9 / +4,857.7 ps.
+Cell area is 10,305 um2 and power 101.8 mW. The ECO's own check passed
+(16 of 16, SLVT 5.2%), and so did its bad-input case.
+
+The whole ``make signoff`` took 3 h 25 min (flow 2:19:56, ECO 0:47:06,
+frozen run 0:36:50, ECO run 0:18:06) and failed its closing table on the
+frozen run, the ECO run and the three floorplan-check parts.
+
 Not run in this build
 ---------------------
 
-The kit-update ECO and its sign-off ran as parts of the same ``make
-signoff`` and had not finished when this record was written. The
+The
 ``--record`` and ``--release`` runs, ``make handoff``, the hold-buffer
 classes and the drc draws over every window were not run on this build.
 

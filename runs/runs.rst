@@ -440,3 +440,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0 at the default draw
      - 10,303
      - release_1_2_first.rst
+   * - release 1.2, first build: kit-update ECO of cd8cd1a's routed database
+     - cd8cd1a
+     - sign-off of the ECO; FAIL on slack (setup at SS, 3 endpoints on the tracker's mapping clock-gate enables) and on record
+     - -6.1 (SS, sign-off)
+     - -11.3
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 10,305
+     - release_1_2_first.rst

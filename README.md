@@ -76,6 +76,8 @@ block, from that run:
 | Cell area | 10,386.1 um2 | 10,303 um2 |
 | Total power at the workload's activity | 101.9 mW | 101.6 mW |
 | Detailed routing at 12 threads | 53 min 50 s | 56 min 52 s (machine shared) |
+| ECO: setup at SS, hold at FF | +14.7 ps, +2.6 ps | -6.1 ps (FAIL, 3 endpoints), +5.1 ps |
+| `make signoff` | 2 h 46 min, SIGNOFF PASS both | 3 h 25 min (machine shared), FAIL (record and the frozen setup aim, ECO setup) |
 
 ### Release 1.0 and release 1.1
 
@@ -159,9 +161,11 @@ the default draw and seed 7 in each configuration, the other 218 not run.
 The slew round splits a net once, at its median distance, and found two
 nets in this build; it is not a general buffering of long nets.
 
-Open for release 1.2: setup at SS in its first build is +18.9 ps, worse
-than 1.1's +25.0 ps, on bank 1's replay request enable, which the fix
-stage's setup round left above its 10 ps aim; the record must be written
+Open for release 1.2: setup at SS in its first build is +18.9 ps in the
+frozen block, worse than 1.1's +25.0 ps, on bank 1's replay request
+enable, and -6.1 ps in the kit-update ECO, on the enables of the tracker's
+mapping clock gates (3 endpoints), both left by setup rounds that aim at
+only 10 ps; the record must be written
 from a 1.2 build before a release build is judged; the kit-update ECO of
 1.2, the release runs, the hand-off, the layout comparison and the drc
 draws over every window are not yet done. The drc check draws its windows
