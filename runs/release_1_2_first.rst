@@ -142,3 +142,12 @@ Two own checks were run on its final database from the project's root at
 
     layout-compare: outline, rows, 12 SRAM places, 18 grid layers and 700 pins of .../6_final.odb equal release 1.0's
     window rule check: 91 windows without logic cells, 0 items, in .../6_final.odb
+
+One drc draw besides the default ran in full on the frozen block's GDS,
+``signoff run signoff/amiens_rmu.toml --only drc --seed 1``, and passed
+(65 windows, 38,892 markers in 16 stock rules not judged). With the default
+draw it judged 112 distinct windows by ``scripts/drc_windows.py``. That
+script places a window by the median centre of its layers' boxes, and on
+the draw of seed 2 it put two windows on one place and refused the list, so
+its placing rule must be made exact before the seeds for the remaining
+windows are chosen.
