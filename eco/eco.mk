@@ -35,13 +35,23 @@ $(ECO_DIR)/0_before.done: $(ECO_DIR)/0_frozen.odb $(KIT_UPDATE_DIR)/dont_use.txt
 
 # Repair rounds and the routing session (flow/fix_session.sh, which goes on
 # from the last finished step when a run was stopped)
+# Where the routed database reads less than ECO_FLOOR ps of setup at the slow
+# corner, a second session (flow/fix_again.sh) repairs setup and then fast
+# hold once more, on extracted wires, in $(ECO_DIR)/again.
+ECO_AGAIN_ROUNDS := 7_setup_slow:slow:setup 8_hold_fast:fast:hold
+ECO_FLOOR := 30
 ECO_SESSION_FILES := flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl \
-  flow/fix_session.sh scripts/kit_update.py $(ECO_SCRIPTS)
+  flow/fix_session.sh flow/fix_again.sh scripts/kit_update.py $(ECO_SCRIPTS)
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done $(ECO_SESSION_FILES)
-	$(ECO_ENV) SESSION_DIR=$(ECO_DIR) SESSION_IN=$(ECO_DIR)/0_frozen.odb SESSION_OUT=$@ \
+	$(ECO_ENV) SESSION_DIR=$(ECO_DIR) SESSION_IN=$(ECO_DIR)/0_frozen.odb SESSION_OUT=$(ECO_DIR)/5_eco_first.odb \
 	  SESSION_ROUNDS="$(ECO_ROUNDS)" SESSION_PASSES=8 SESSION_ROUND_CORES=$(ECO_CORES) \
 	  SESSION_ROUTE_CORES=$(ECO_ROUTE_CORES) SESSION_ROUTE_LOG=$(ECO_DIR)/6_route \
 	  SESSION_CHECK_LOG=$(ECO_DIR)/6_check flow/fix_session.sh $(ECO_SESSION_FILES)
+	$(ECO_ENV) AGAIN_IN=$(ECO_DIR)/5_eco_first.odb AGAIN_OUT=$@ AGAIN_DIR=$(ECO_DIR)/again \
+	  AGAIN_FLOOR=$(ECO_FLOOR) AGAIN_ROUNDS="$(ECO_AGAIN_ROUNDS)" AGAIN_STATE=$(ECO_DIR)/session_state \
+	  AGAIN_ROUTE_LOG=$(ECO_DIR)/6_route AGAIN_PREFIX=eco SESSION_PASSES=8 \
+	  SESSION_ROUND_CORES=$(ECO_CORES) SESSION_ROUTE_CORES=$(ECO_ROUTE_CORES) \
+	  flow/fix_again.sh $(ECO_SESSION_FILES)
 
 # Views, GDS, and timing at every corner
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_eco.odb eco/final.tcl eco/timing.tcl flow/gds_cuts.py
@@ -51,7 +61,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_eco.odb eco/final.tcl eco/timing.tcl flow/g
 	  KIT_CORNERS=$$corner ECO_IN=$(ECO_DIR)/6_final.odb ECO_LABEL=after \
 	    $(ECO_OPENROAD) -log $(ECO_DIR)/6_after_$$corner.log eco/timing.tcl; \
 	done
-	grep -h "^eco \(before\|after\|final\|changes\|route\|[0-9]_[a-z_]*\)" $(ECO_DIR)/*.log
+	grep -h "^eco \(before\|after\|final\|changes\|route\|routed\|[0-9]_[a-z_]*\)" $(ECO_DIR)/*.log $(wildcard $(ECO_DIR)/again/*.log)
 
 # Own checks of the ECO: no banned cell, SRAMs where they were frozen, SLVT share
 ECO_FROZEN_DB ?= $(FLOW_DIR)/6_final.odb

@@ -302,13 +302,16 @@ if {$step eq "clock"} {
 } elseif {$step eq "setup"} {
   # Setup repair leaves the hold buffers alone. It would otherwise remove
   # them and undo the hold repair of the other corners. The slew round's
-  # buffers are kept the same way.
+  # buffers are kept the same way. It aims at the plan's 40 ps: aimed at
+  # 10 ps, release 1.2's first build signed off at +18.9 ps frozen, and its
+  # ECO at -6.1 ps, where routing read the changed enables slower than
+  # their estimates.
   set hold_buffers [get_cells -quiet {hold* *_hold_* slew_split*}]
   if {[llength $hold_buffers]} {
     set_dont_touch $hold_buffers
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin 40 -repair_tns 100
   if {[llength $hold_buffers]} {
     unset_dont_touch $hold_buffers
   }

@@ -13,7 +13,7 @@ amiens_rmu,max_delays_ns,1.111
 amiens_rmu,period_ns,1.111
 amiens_rmu,power_mw,101.89
 amiens_rmu,setup_slack_ns,0.025025
-amiens_rmu,synth_cells,62290
+amiens_rmu,synth_cells,60978
 amiens_rmu,timed_endpoints,59384
 amiens_rmu,wire_length_um,524651
 amiens_rmu_eco,bench_cycles,7458
@@ -30,6 +30,6 @@ amiens_rmu_eco,max_delays_ns,1.111
 amiens_rmu_eco,period_ns,1.111
 amiens_rmu_eco,power_mw,102.093
 amiens_rmu_eco,setup_slack_ns,0.014658
-amiens_rmu_eco,synth_cells,62290
+amiens_rmu_eco,synth_cells,60978
 amiens_rmu_eco,timed_endpoints,59384
 amiens_rmu_eco,wire_length_um,524665
