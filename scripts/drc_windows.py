@@ -2,9 +2,14 @@
 """Which of the die's 10 um windows each drc draw judged.
 
 The sign-off drc check writes each window it runs as drc/windowN.gds, cut
-from the block's GDS. A window's place is the median centre of its layers'
-boxes, leaving out shapes longer than 40 um (rails and straps that cross
-it), on the 36 x 9 grid of the die's boundary (layer 235).
+from the block's GDS: whole cells and wires around one window of the die's
+36 x 9 grid (layer 235 gives the die). The cut reaches a few um past the
+window, and in a window with few cells the cells kept can lie further out.
+So a window is placed by its routing and cut layers alone (M1 to M9 and
+V1 to V8), on the median centre of their shapes of at most 5 um, which
+leaves out rails and straps that cross it. The place is accepted only where
+the window, grown by 3 um, holds at least 99% of those shapes; otherwise
+the script stops, since the place is not decided.
 """
 import argparse
 import glob
@@ -14,6 +19,11 @@ import sys
 import klayout.db as db
 
 COLUMNS, ROWS = 36, 9
+# ASAP7 GDS layer numbers of M1 to M9 and V1 to V8
+ROUTING_LAYERS = {19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
+LONGEST_UM = 5.0
+GROWN_UM = 3.0
+HELD_SHARE = 0.99
 
 
 def window_place(path):
@@ -24,17 +34,25 @@ def window_place(path):
     if boundary is None:
         raise SystemExit(f"drc windows: {path} has no die boundary on layer 235")
     die = top.bbox(boundary).to_dtype(layout.dbu)
-    xs, ys = [], []
+    width, height = die.width() / COLUMNS, die.height() / ROWS
+    boxes = []
     for layer in layout.layer_indexes():
-        box = top.bbox(layer).to_dtype(layout.dbu)
-        if box.empty() or box.width() > 40 or box.height() > 40:
+        if layout.get_info(layer).layer not in ROUTING_LAYERS:
             continue
-        xs.append(box.center().x)
-        ys.append(box.center().y)
-    if not xs:
-        raise SystemExit(f"drc windows: {path} holds no shape to place it by")
-    column = int(statistics.median(xs) // (die.width() / COLUMNS))
-    row = int(statistics.median(ys) // (die.height() / ROWS))
+        for shape in top.shapes(layer).each():
+            box = shape.bbox().to_dtype(layout.dbu)
+            if box.width() <= LONGEST_UM and box.height() <= LONGEST_UM:
+                boxes.append(box)
+    if not boxes:
+        raise SystemExit(f"drc windows: {path} holds no routing shape to place it by")
+    column = int(statistics.median(box.center().x for box in boxes) // width)
+    row = int(statistics.median(box.center().y for box in boxes) // height)
+    grown = db.DBox(column * width - GROWN_UM, row * height - GROWN_UM,
+                    (column + 1) * width + GROWN_UM, (row + 1) * height + GROWN_UM)
+    held = sum(1 for box in boxes if grown.contains(box.p1) and grown.contains(box.p2)) / len(boxes)
+    if held < HELD_SHARE:
+        raise SystemExit(f"drc windows: {path} is not placed: column {column}, row {row} "
+                         f"grown by {GROWN_UM} um holds {100 * held:.1f}% of its routing shapes")
     return column, row
 
 
