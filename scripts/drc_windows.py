@@ -7,9 +7,10 @@ from the block's GDS: whole cells and wires around one window of the die's
 window, and in a window with few cells the cells kept can lie further out.
 So a window is placed by its routing and cut layers alone (M1 to M9 and
 V1 to V8), on the median centre of their shapes of at most 5 um, which
-leaves out rails and straps that cross it. The place is accepted only where
-the window, grown by 3 um, holds at least 99% of those shapes; otherwise
-the script stops, since the place is not decided.
+leaves out rails and straps that cross it. Of that place and its eight
+neighbours, the window is the one that, grown by 3 um, holds the most of
+those shapes; it must hold at least 95% of them and one point more than the
+next, or the script stops, since the place is not decided.
 """
 import argparse
 import glob
@@ -23,7 +24,8 @@ COLUMNS, ROWS = 36, 9
 ROUTING_LAYERS = {19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90}
 LONGEST_UM = 5.0
 GROWN_UM = 3.0
-HELD_SHARE = 0.99
+HELD_SHARE = 0.95
+MARGIN_SHARE = 0.01
 
 
 def window_place(path):
@@ -47,12 +49,21 @@ def window_place(path):
         raise SystemExit(f"drc windows: {path} holds no routing shape to place it by")
     column = int(statistics.median(box.center().x for box in boxes) // width)
     row = int(statistics.median(box.center().y for box in boxes) // height)
-    grown = db.DBox(column * width - GROWN_UM, row * height - GROWN_UM,
-                    (column + 1) * width + GROWN_UM, (row + 1) * height + GROWN_UM)
-    held = sum(1 for box in boxes if grown.contains(box.p1) and grown.contains(box.p2)) / len(boxes)
-    if held < HELD_SHARE:
-        raise SystemExit(f"drc windows: {path} is not placed: column {column}, row {row} "
-                         f"grown by {GROWN_UM} um holds {100 * held:.1f}% of its routing shapes")
+
+    def held(place):
+        c, r = place
+        grown = db.DBox(c * width - GROWN_UM, r * height - GROWN_UM,
+                        (c + 1) * width + GROWN_UM, (r + 1) * height + GROWN_UM)
+        return sum(1 for box in boxes if grown.contains(box.p1) and grown.contains(box.p2)) / len(boxes)
+
+    shares = sorted(((held((c, r)), (c, r)) for c in range(column - 1, column + 2)
+                     for r in range(row - 1, row + 2) if 0 <= c < COLUMNS and 0 <= r < ROWS), reverse=True)
+    (best, place), (second, _) = shares[0], shares[1]
+    if best < HELD_SHARE or best - second < MARGIN_SHARE:
+        raise SystemExit(f"drc windows: {path} is not placed: column {place[0]}, row {place[1]} grown by "
+                         f"{GROWN_UM} um holds {100 * best:.1f}% of its routing shapes, the next place "
+                         f"{100 * second:.1f}%")
+    column, row = place
     return column, row
 
 
