@@ -73,7 +73,7 @@ $(FLOW_DIR)/route.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/route.tcl flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/fix.inputs: FORCE
-	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/fix_session.sh flow/fix_again.sh flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS) $(FIX_AGAIN_STEPS) $(FIX_FLOOR))
+	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/fix_session.sh flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS) 10)
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -141,23 +141,19 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/route.inputs
 # step when a run was stopped)
 FIX_STEPS := 5_0_fix_slew:fast:slew 5_1_fix_clock:typical:clock 5_2_fix_setup:slow:setup 5_3_fix_hold_fast:fast:hold \
   5_4_fix_hold_typical:typical:hold 5_5_fix_hold_slow:slow:hold
-FIX_ENV = KIT_UPDATE_DIR= FIX_DIR=$(FLOW_DIR) FIX_PREFIX=fix
-# Where the routed database reads less than FIX_FLOOR ps of setup at the slow
-# corner, a second session (flow/fix_again.sh) repairs setup and then fast
-# hold once more, on extracted wires, in $(FLOW_DIR)/again.
-FIX_AGAIN_STEPS := 5_8_again_setup:slow:setup 5_9_again_hold_fast:fast:hold
-FIX_FLOOR := 30
+# The setup round aims at 10 ps here. Aimed at 40 ps on 1.2's revised RTL,
+# it read +40.3 ps on the routed database, the fast hold round after it took
+# that to +13.5 ps with hold buffers on input ports that also start the
+# slowest paths (ce_rsp_ready into the tracker's port), and the routed
+# database read +18.1 ps, against +18.9 ps at the 10 ps aim
+# (runs/release_1_2.rst).
+FIX_ENV = KIT_UPDATE_DIR= FIX_DIR=$(FLOW_DIR) FIX_PREFIX=fix FIX_SETUP_MARGIN=10
 fix: $(FLOW_DIR)/5_fix.odb
 $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
-	$(FIX_ENV) SESSION_DIR=$(FLOW_DIR) SESSION_IN=$(FLOW_DIR)/5_route.odb SESSION_OUT=$(FLOW_DIR)/5_fix_first.odb \
+	$(FIX_ENV) SESSION_DIR=$(FLOW_DIR) SESSION_IN=$(FLOW_DIR)/5_route.odb SESSION_OUT=$@ \
 	  SESSION_ROUNDS="$(FIX_STEPS)" SESSION_PASSES=8 SESSION_ROUND_CORES=$(NUM_CORES) \
 	  SESSION_ROUTE_CORES=$(ROUTE_CORES) SESSION_ROUTE_LOG=$(FLOW_DIR)/5_6_fix_route \
 	  SESSION_CHECK_LOG=$(FLOW_DIR)/5_7_fix_check flow/fix_session.sh $(FLOW_DIR)/fix.inputs
-	$(FIX_ENV) AGAIN_IN=$(FLOW_DIR)/5_fix_first.odb AGAIN_OUT=$@ AGAIN_DIR=$(FLOW_DIR)/again \
-	  AGAIN_FLOOR=$(FIX_FLOOR) AGAIN_ROUNDS="$(FIX_AGAIN_STEPS)" AGAIN_STATE=$(FLOW_DIR)/session_state \
-	  AGAIN_ROUTE_LOG=$(FLOW_DIR)/5_6_fix_route AGAIN_PREFIX=fix SESSION_PASSES=8 \
-	  SESSION_ROUND_CORES=$(NUM_CORES) SESSION_ROUTE_CORES=$(ROUTE_CORES) \
-	  flow/fix_again.sh $(FLOW_DIR)/fix.inputs
 
 final: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/final.inputs

@@ -14,7 +14,11 @@ ECO_ROUTE_CORES ?= $(ROUTE_CORES)
 ECO_ROUNDS := 0_slew_fast:fast:slew 1_setup_slow:slow:setup 2_hold_fast:fast:hold 3_hold_typical:typical:hold \
   4_hold_slow:slow:hold 5_setup_slow:slow:setup
 ECO_CORNERS := slow typical fast
-ECO_ENV = KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) FIX_DIR=$(ECO_DIR) FIX_PREFIX=eco
+# The setup rounds aim at the plan's 40 ps. Aimed at 10 ps in 1.2's first
+# build, the last one read +10.2 ps on placement estimates for the enables
+# of the tracker's mapping clock gates, which routing then read at -6.1 ps.
+# The ECO's last round is a setup round, so no hold round follows it.
+ECO_ENV = KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) FIX_DIR=$(ECO_DIR) FIX_PREFIX=eco FIX_SETUP_MARGIN=40
 ECO_OPENROAD = $(ECO_ENV) NUM_CORES=$(ECO_CORES) openroad -exit -no_init -threads $(ECO_CORES)
 ECO_SCRIPTS := flow/kit.tcl flow/routed_kit.tcl flow/amiens_rmu.sdc
 
@@ -35,23 +39,13 @@ $(ECO_DIR)/0_before.done: $(ECO_DIR)/0_frozen.odb $(KIT_UPDATE_DIR)/dont_use.txt
 
 # Repair rounds and the routing session (flow/fix_session.sh, which goes on
 # from the last finished step when a run was stopped)
-# Where the routed database reads less than ECO_FLOOR ps of setup at the slow
-# corner, a second session (flow/fix_again.sh) repairs setup and then fast
-# hold once more, on extracted wires, in $(ECO_DIR)/again.
-ECO_AGAIN_ROUNDS := 7_setup_slow:slow:setup 8_hold_fast:fast:hold
-ECO_FLOOR := 30
 ECO_SESSION_FILES := flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl \
-  flow/fix_session.sh flow/fix_again.sh scripts/kit_update.py $(ECO_SCRIPTS)
+  flow/fix_session.sh scripts/kit_update.py $(ECO_SCRIPTS)
 $(ECO_DIR)/5_eco.odb: $(ECO_DIR)/0_before.done $(ECO_SESSION_FILES)
-	$(ECO_ENV) SESSION_DIR=$(ECO_DIR) SESSION_IN=$(ECO_DIR)/0_frozen.odb SESSION_OUT=$(ECO_DIR)/5_eco_first.odb \
+	$(ECO_ENV) SESSION_DIR=$(ECO_DIR) SESSION_IN=$(ECO_DIR)/0_frozen.odb SESSION_OUT=$@ \
 	  SESSION_ROUNDS="$(ECO_ROUNDS)" SESSION_PASSES=8 SESSION_ROUND_CORES=$(ECO_CORES) \
 	  SESSION_ROUTE_CORES=$(ECO_ROUTE_CORES) SESSION_ROUTE_LOG=$(ECO_DIR)/6_route \
 	  SESSION_CHECK_LOG=$(ECO_DIR)/6_check flow/fix_session.sh $(ECO_SESSION_FILES)
-	$(ECO_ENV) AGAIN_IN=$(ECO_DIR)/5_eco_first.odb AGAIN_OUT=$@ AGAIN_DIR=$(ECO_DIR)/again \
-	  AGAIN_FLOOR=$(ECO_FLOOR) AGAIN_ROUNDS="$(ECO_AGAIN_ROUNDS)" AGAIN_STATE=$(ECO_DIR)/session_state \
-	  AGAIN_ROUTE_LOG=$(ECO_DIR)/6_route AGAIN_PREFIX=eco SESSION_PASSES=8 \
-	  SESSION_ROUND_CORES=$(ECO_CORES) SESSION_ROUTE_CORES=$(ECO_ROUTE_CORES) \
-	  flow/fix_again.sh $(ECO_SESSION_FILES)
 
 # Views, GDS, and timing at every corner
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_eco.odb eco/final.tcl eco/timing.tcl flow/gds_cuts.py
@@ -61,7 +55,7 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_eco.odb eco/final.tcl eco/timing.tcl flow/g
 	  KIT_CORNERS=$$corner ECO_IN=$(ECO_DIR)/6_final.odb ECO_LABEL=after \
 	    $(ECO_OPENROAD) -log $(ECO_DIR)/6_after_$$corner.log eco/timing.tcl; \
 	done
-	grep -h "^eco \(before\|after\|final\|changes\|route\|routed\|[0-9]_[a-z_]*\)" $(ECO_DIR)/*.log $(wildcard $(ECO_DIR)/again/*.log)
+	grep -h "^eco \(before\|after\|final\|changes\|route\|routed\|[0-9]_[a-z_]*\)" $(ECO_DIR)/*.log
 
 # Own checks of the ECO: no banned cell, SRAMs where they were frozen, SLVT share
 ECO_FROZEN_DB ?= $(FLOW_DIR)/6_final.odb

@@ -13,6 +13,10 @@ set out_dir $::env(FIX_DIR)
 set round $::env(FIX_ROUND)
 set step $::env(FIX_STEP)
 set prefix $::env(FIX_PREFIX)
+if {![info exists ::env(FIX_SETUP_MARGIN)] || ![string is double -strict $::env(FIX_SETUP_MARGIN)]} {
+  error "route fix: FIX_SETUP_MARGIN must give the setup round's aim in ps"
+}
+set setup_margin $::env(FIX_SETUP_MARGIN)
 if {$step ni {setup hold clock slew}} {
   error "route fix: FIX_STEP must be setup, hold, clock or slew, not $step"
 }
@@ -302,16 +306,14 @@ if {$step eq "clock"} {
 } elseif {$step eq "setup"} {
   # Setup repair leaves the hold buffers alone. It would otherwise remove
   # them and undo the hold repair of the other corners. The slew round's
-  # buffers are kept the same way. It aims at the plan's 40 ps: aimed at
-  # 10 ps, release 1.2's first build signed off at +18.9 ps frozen, and its
-  # ECO at -6.1 ps, where routing read the changed enables slower than
-  # their estimates.
+  # buffers are kept the same way. Its aim in ps, FIX_SETUP_MARGIN, is set
+  # by the fix stage (Makefile) and the ECO (eco/eco.mk), with the reasons.
   set hold_buffers [get_cells -quiet {hold* *_hold_* slew_split*}]
   if {[llength $hold_buffers]} {
     set_dont_touch $hold_buffers
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 40 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   if {[llength $hold_buffers]} {
     unset_dont_touch $hold_buffers
   }

@@ -1,10 +1,11 @@
 # Router rule check of the drc windows that hold no standard cell
 #
-# The sign-off drc check runs its deck on windows drawn by weight of the
-# cells in them, so a window that holds only SRAM macros and the wires and
-# straps above them is never drawn at any seed. Here the router's own rule
-# checker, with the technology LEF's rules, judges each such window of the
-# die's 36 x 9 grid, and any item fails the check.
+# The sign-off drc check runs its deck on windows drawn by the weight of
+# what they hold, so a window that holds only SRAM macros and the wires and
+# straps above them is drawn seldom or never: over 37 seeds of 1.2's first
+# GDS, 22 of its 91 windows without a logic cell were drawn, and 69 never.
+# Here the router's own rule checker, with the technology LEF's rules, judges
+# each such window of the die's 36 x 9 grid, and any item fails the check.
 
 read_db $::env(WINDOW_DB)
 set block [ord::get_db_block]
