@@ -20,7 +20,31 @@ proc centre {inst} {
 }
 
 # A spare is free while every input sits on its island's tie net and its
-# output drives nothing but, for a flop, the next scan input.
+# output drives nothing but, for a flop, the next scan input. Hold repair
+# on the scan path may put buffers (hold*) between a spare flop's QN and the
+# next SI, so the loads are followed through such buffers.
+proc only_scan_inputs {net depth} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set load_inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {$depth < 8 && [string match hold* [$load_inst getName]] && [string match BUF* [[$load_inst getMaster] getName]]} {
+      foreach out [$load_inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![only_scan_inputs [$out getNet] [expr {$depth + 1}]]} {
+          return 0
+        }
+      }
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
 proc state_of {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -30,10 +54,8 @@ proc state_of {inst} {
         return used
       }
     } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
-          return used
-        }
+      if {![only_scan_inputs $net 0]} {
+        return used
       }
     }
   }
