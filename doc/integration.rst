@@ -350,25 +350,26 @@ chip:
 Release 1.2: what changes for chip integration
 ----------------------------------------------
 
-Release 1.2 revises the RTL inside the block, adds spare cells and changes
-the repair rounds. It is not released yet, and the figures here are from
-its first build (runs/release_1_2_first.rst). For the chip:
+Release 1.2 (the build of c976fb6, runs/release_1_2.rst) revises the RTL
+inside the block, adds spare cells and changes the repair rounds. For the
+chip:
 
 - Pins, pin order, outline, SRAM places and the power grid: unchanged.
-  ``make layout-compare`` found the first build's outline, rows, 12 SRAM
-  places, grid and all 700 pins equal to 1.0's.
+  ``make layout-compare`` finds the outline, rows, 12 SRAM places, 18 grid
+  layers and all 700 pins of the frozen block and of its ECO equal to
+  1.0's.
 - Port budgets, clocks, resets, supplies and every latency at the ports:
   unchanged. The revision touches only logic that the ports cannot show
   (the bank's update queue, the ingress write flags, the counters' word
-  registers, resets of data words).
+  registers, resets of data words; runs/rtl_revision_1_2.rst).
 - Scan: the eight chains keep their ports and lockup latches and now hold
   14,150 flops, 80 of them spare flops (1.1: 14,203). Test patterns must be
   made from 1.2's netlist.
-- Spare cells: 640 in 40 islands (see below). They cost nothing at the
-  pins, and a metal-only change can use them.
+- Spare cells: 640 in 40 islands, listed below by name and place. They
+  cost nothing at the pins, and a metal-only change can use them.
 - Netlists, SPEF and timing views: all new. Hold inside the block at FF is
-  +4.1 ps in the first build (1.1: +0.1 ps), and the input ports are no
-  longer the worst hold paths.
+  +4.1 ps in the frozen block and +5.1 ps in the ECO by the flow's timing (1.1: +0.1 and +2.6 ps), and the input ports are no longer the
+  worst hold paths. Setup at SS is +18.9 ps and +11.2 ps (1.1: +25.0 and +14.7 ps).
 
 Hand-off views
 --------------
@@ -501,12 +502,189 @@ Spare cells for metal-only changes
 From release 1.2 the block carries 16 spare cells and a tie cell in each of
 its islands, about one in a hundred of its standard cells, so that a
 functional bug found after the base layers are made can be mended in the
-metal layers alone (doc/plan.rst, Spare cells). In the placement run of
-1.2 every standard cell lay within 27.9 um of an island's centre. The list
-of spares by name, cell and place is written from the final database of the
-release by ``make spare-list`` (``SPARE_DB`` names another database), and
-is the one to work from, since the islands move whenever the RTL or the
-placement changes.
+metal layers alone (doc/plan.rst, Spare cells). The islands of release
+1.2 are below, from its final database; doc/spare_cells_1_2.txt lists all
+640 spares of that database by name, cell, place, orientation and state,
+written by ``make spare-list`` (``SPARE_DB`` names another database). All
+640 are free. On the final database the distance from a standard cell to
+the nearest island's centre is 12.3 um at the median and 25.6 um at the
+99th percentile; the farthest is 42.2 um, a clock-tree feed buffer at the
+die's top edge (``clock_feed_28_5``, from ``spare_bank0_5``). The list is
+the one to work from, and is written again whenever the RTL or the
+placement changes, since the islands move with them. Each island's name
+gives its unit, and its spares are named ``<island>_<kind>_<i>`` with the
+kinds ``inv``, ``buf``, ``bufx6``, ``nand2``, ``nor2``, ``aoi21``, ``aoi22``,
+``oai21``, ``oai22``, ``xor2``, ``mux`` (AO22) and ``flop``, and its tie
+cell ``<island>_tie`` on the net ``<island>_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Spares, free
+     - Centre x, y (um)
+     - Clock leaf
+   * - ``spare_bank0_0``
+     - 16, 16
+     - 141.498, 64.513
+     - clk (clknet_leaf_281_clk)
+   * - ``spare_bank0_1``
+     - 16, 16
+     - 58.132, 23.270
+     - clk (clknet_leaf_52_clk)
+   * - ``spare_bank0_2``
+     - 16, 16
+     - 134.218, 35.066
+     - clk (clknet_leaf_138_clk)
+   * - ``spare_bank0_3``
+     - 16, 16
+     - 26.147, 13.179
+     - clk (clknet_leaf_13_clk)
+   * - ``spare_bank0_4``
+     - 16, 16
+     - 84.079, 37.327
+     - clk (clknet_leaf_83_clk)
+   * - ``spare_bank0_5``
+     - 16, 16
+     - 12.171, 49.207
+     - clk (clknet_leaf_183_clk)
+   * - ``spare_bank0_6``
+     - 16, 16
+     - 172.045, 45.123
+     - clk (clknet_leaf_310_clk)
+   * - ``spare_bank0_7``
+     - 16, 16
+     - 136.081, 84.999
+     - clk (clknet_leaf_212_clk)
+   * - ``spare_bank0_8``
+     - 16, 16
+     - 44.119, 23.135
+     - clk (clknet_leaf_66_clk)
+   * - ``spare_bank0_9``
+     - 16, 16
+     - 126.115, 49.156
+     - clk (clknet_leaf_173_clk)
+   * - ``spare_bank0_10``
+     - 16, 16
+     - 77.714, 41.293
+     - clk (clknet_leaf_81_clk)
+   * - ``spare_bank0_11``
+     - 16, 16
+     - 297.953, 85.100
+     - clk (clknet_leaf_333_clk)
+   * - ``spare_bank0_12``
+     - 16, 16
+     - 18.091, 13.196
+     - clk (clknet_leaf_16_clk)
+   * - ``spare_bank0_13``
+     - 16, 16
+     - 37.329, 41.495
+     - clk (clknet_leaf_70_clk)
+   * - ``spare_bank0_14``
+     - 16, 16
+     - 77.920, 41.445
+     - clk (clknet_leaf_81_clk)
+   * - ``spare_bank1_0``
+     - 16, 16
+     - 301.676, 17.752
+     - clk (clknet_leaf_512_clk)
+   * - ``spare_bank1_1``
+     - 16, 16
+     - 310.170, 63.112
+     - clk (clknet_leaf_376_clk)
+   * - ``spare_bank1_2``
+     - 16, 16
+     - 272.202, 19.068
+     - clk (clknet_leaf_577_clk)
+   * - ``spare_bank1_3``
+     - 16, 16
+     - 324.231, 69.153
+     - clk (clknet_leaf_356_clk)
+   * - ``spare_bank1_4``
+     - 16, 16
+     - 298.203, 43.216
+     - clk (clknet_leaf_473_clk)
+   * - ``spare_bank1_5``
+     - 16, 16
+     - 258.334, 25.025
+     - clk (clknet_leaf_457_clk)
+   * - ``spare_bank1_6``
+     - 16, 16
+     - 290.143, 3.172
+     - clk (clknet_leaf_544_clk)
+   * - ``spare_bank1_7``
+     - 16, 16
+     - 234.233, 41.799
+     - clk (clknet_leaf_437_clk)
+   * - ``spare_egress0_0``
+     - 16, 16
+     - 108.099, 7.593
+     - clk (clknet_leaf_776_clk)
+   * - ``spare_egress0_1``
+     - 16, 16
+     - 86.226, 3.206
+     - clk (clknet_leaf_821_clk)
+   * - ``spare_egress1_0``
+     - 16, 16
+     - 211.512, 8.319
+     - clk (clknet_leaf_590_clk)
+   * - ``spare_fill_0``
+     - 16, 16
+     - 250.187, 23.152
+     - clk (clknet_leaf_620_clk)
+   * - ``spare_fill_1``
+     - 16, 16
+     - 208.121, 35.116
+     - clk (clknet_leaf_638_clk)
+   * - ``spare_fill_2``
+     - 16, 16
+     - 238.178, 23.220
+     - clk (clknet_leaf_621_clk)
+   * - ``spare_fill_3``
+     - 16, 16
+     - 188.296, 10.935
+     - clk (clknet_leaf_605_clk)
+   * - ``spare_hot_queue_0``
+     - 16, 16
+     - 334.190, 25.008
+     - clk (clknet_leaf_491_clk)
+   * - ``spare_hot_queue_1``
+     - 16, 16
+     - 330.245, 16.841
+     - clk (clknet_leaf_523_clk)
+   * - ``spare_ingress_0``
+     - 16, 16
+     - 175.370, 69.373
+     - clk (clknet_leaf_246_clk)
+   * - ``spare_ingress_1``
+     - 16, 16
+     - 164.117, 85.083
+     - clk (clknet_leaf_217_clk)
+   * - ``spare_ingress_2``
+     - 16, 16
+     - 189.291, 57.206
+     - clk (clknet_leaf_318_clk)
+   * - ``spare_registers_0``
+     - 16, 16
+     - 332.925, 50.540
+     - axil_clk (clknet_4_3_0_net341)
+   * - ``spare_registers_1``
+     - 16, 16
+     - 349.115, 59.113
+     - axil_clk (clknet_4_15_0_net341)
+   * - ``spare_tracker_0``
+     - 16, 16
+     - 168.299, 21.110
+     - clk (clknet_leaf_741_clk)
+   * - ``spare_tracker_1``
+     - 16, 16
+     - 158.123, 5.045
+     - clk (clknet_leaf_764_clk)
+   * - ``spare_tracker_2``
+     - 16, 16
+     - 144.147, 9.028
+     - clk (clknet_leaf_771_clk)
+
 
 A change that uses a spare gate goes as follows:
 
@@ -522,7 +700,8 @@ A change that uses a spare gate goes as follows:
 A spare flop is already on a leaf of its unit's clock tree (``clk``, or
 ``axil_clk`` for the registers island) and on a scan chain, so a change
 rewires only its D, from the tie net to the new logic, and adds loads to its
-QN. QN must keep driving the next flop's SI, SE stays on the scan-enable
+QN. QN must keep driving the next flop's SI (in two islands through a hold
+buffer that the shift-mode repair added), SE stays on the scan-enable
 tree, and the chain list and its order stay valid, so test patterns need
 only be made again from the changed netlist. The spare flops add 78 places
 to the eight chains in the placement run of 1.2 (two an island), shifted

@@ -52,6 +52,37 @@ command's reports, extracted, one corner a session.
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, signoff/pending empty | SIGNOFF PASS, 30 checks | runs/release_1_1.rst |
 | Own checks | pass, and reject their bad inputs | all pass in `make signoff`, each bad-input case rejected | ECO check 15 of 15, its case rejected | runs/release_1_1.rst |
 
+### Release 1.2 (c976fb6): not yet signed off as a whole
+
+One `make signoff` of c976fb6 from a clean checkout (runs/release_1_2.rst)
+gave SIGNOFF PASS for the frozen block (29 checks) with every own check
+passing, and failed its ECO part when the disk filled during the ECO's
+last timing session. The ECO was resumed in the same build folder; by the
+flow's own timing it has setup +11.2 / +174.3 / +246.2 ps and hold +17.8 /
++9.3 / +5.1 ps at SS / TT / FF, no banned cell and 5.2% SLVT, but its
+sign-off run had not finished at this commit. No `--record` or `--release`
+run of 1.2 has been made.
+
+| Figure | 1.1 (4df22bd) | 1.2 (c976fb6) |
+|---|---|---|
+| Cells and flops at synthesis | 62,290 and 14,203 | 60,978 and 14,070 |
+| Standard cells placed, frozen | 65,600 | 64,897 (640 spares in 40 islands) |
+| Standard-cell area, frozen | 10,386.1 um2 | 10,302.9 um2 |
+| Leakage and total power, frozen | 1.652 and 101.9 mW | 1.642 and 101.6 mW |
+| Setup, func, SS / TT / FF, frozen (ps) | +25.0 / +165.5 / +227.9 | +18.9 / +164.3 / +239.1 |
+| Hold, func and shift, SS / TT / FF, frozen (ps) | +16.6 / +10.5 / +0.1 | +16.0 / +9.8 / +4.1 |
+| Setup at SS, ECO (ps) | +14.7 (sign-off) | +11.2 (flow's timing; sign-off not finished) |
+| Hold at FF, ECO (ps) | +2.6 (sign-off) | +5.1 (flow's timing) |
+| Hold buffers, final database by class trace | 2,611 | 2,313 |
+| Detailed routing at 12 threads | 53 min 50 s | 1 h 1 min 49 s (machine shared) |
+| `make signoff` | 2 h 46 min, SIGNOFF PASS both | flow 2 h 28 min; frozen PASS; ECO part failed on a full disk |
+| drc windows judged, frozen | 106 of 324 | 237 of 324 (default draw and nine seeds, all PASS) |
+
+Setup at SS misses 1.1's figures in both configurations after three
+attempts on the frozen block and two on the ECO (signoff/pending,
+`setup_aim`). The drc check draws windows by weight, and 53 windows were
+never drawn over 69 seeds (signoff/pending, `drc_windows`).
+
 ### Release 1.2, first build
 
 Release 1.2 revises the RTL to remove logic that serves no function
