@@ -136,8 +136,9 @@ rounds and passes) and then its sign-off run by hand::
     eco changes against the frozen database, fill left out: 36 cells added, 0 removed, 15 resized, 27 swapped to another threshold voltage, 3 moved
     eco final: 0 instances of banned cells, 3373 of 64593 cells SLVT (5.2%)
 
-The ECO's sign-off run had not finished when this record was written, so
-the ECO is not signed off here, and ``make signoff`` as a whole failed.
+Its sign-off run (``signoff run signoff/amiens_rmu_eco.toml -D
+frozen=build/flow -D eco=build/eco -j 12``, 11:56 to 12:18) gave SIGNOFF PASS amiens_rmu_eco (30 checks), setup +11.2 / +174.3 / +246.2 ps and hold +17.8 / +9.3 / +5.1 ps at SS / TT / FF, power 101.8 mW, cell area 10,306.9 um2. ``make signoff`` as a whole failed on the ECO part, so the
+release's single-run criterion is not met; ``check-eco`` was not rerun.
 
 After the flow part, on the frozen database (build/post):
 ``make layout-compare`` equal to 1.0's (outline, rows, 12 SRAM places, 18
