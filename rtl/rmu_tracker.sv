@@ -3,6 +3,8 @@
 // counted in the slot's current phase until its egress lane accepts it. A line request flips the
 // phase and is granted once the older phase, and whatever the lanes held at the post, has drained.
 // Commands arrive through the west-end port and pass a decode stage and an execute stage here.
+// A committing slot stays busy until the port presents its commit done, and is freed two edges
+// later, when that news has crossed back to the centre.
 
 module rmu_tracker
   import rmu_pkg::*;
@@ -138,6 +140,8 @@ module rmu_tracker
   logic [SLOT_BITS-1:0]   ce_rsp_centre_slot;
   logic [LINE_BITS-1:0]   ce_rsp_centre_line;
   logic                   response_return;
+  logic                   commit_shown;
+  logic [SLOT_BITS-1:0]   commit_shown_slot;
 
   rmu_tracker_port #(
     .COMMAND_CREDITS (COMMAND_CREDITS),
@@ -177,7 +181,9 @@ module rmu_tracker
     .response_status    (ce_rsp_centre_status),
     .response_slot      (ce_rsp_centre_slot),
     .response_line      (ce_rsp_centre_line),
-    .response_return    (response_return)
+    .response_return    (response_return),
+    .commit_shown       (commit_shown),
+    .commit_shown_slot  (commit_shown_slot)
   );
 
   // Command registers at the centre end
@@ -231,6 +237,7 @@ module rmu_tracker
   logic [MIGRATIONS-1:0]                                  slot_granted;
   logic [MIGRATIONS-1:0]                                  slot_phase;
   logic [MIGRATIONS-1:0]                                  slot_committing;
+  logic [MIGRATIONS-1:0]                                  commit_sent;
   logic [MIGRATIONS-1:0][1:0]                             flip_timer;
   logic [MIGRATIONS-1:0][1:0][PHASE_COUNT_BITS-1:0]       phase_count;
   logic [MIGRATIONS-1:0][1:0][1:0][LANE_COUNT_BITS-1:0]   snapshot;
@@ -473,10 +480,11 @@ module rmu_tracker
   logic [MIGRATIONS-1:0]            grant_taken;
   logic [MIGRATIONS-1:0]            commit_taken;
 
+  // A commit done handed to the port is no longer offered
   always_comb begin
     for (int s = 0; s < MIGRATIONS; s++) begin
       deferred_request[s] = (grant_ready[s] && slot_hold[s] && !slot_granted[s])
-                         || (commit_ready[s] && slot_committing[s]);
+                         || (commit_ready[s] && slot_committing[s] && !commit_sent[s]);
     end
     deferred_any = deferred_request != '0;
     deferred_select = round_robin(deferred_request, deferred_after);
@@ -529,6 +537,27 @@ module rmu_tracker
         ce_rsp_centre_slot <= SLOT_BITS'(slot_index(deferred_select));
         ce_rsp_centre_line <= deferred_line;
       end
+    end
+  end
+
+  // Commit done presented at the port, registered at the centre end of the long wires
+  logic                     commit_shown_centre;
+  logic [SLOT_BITS-1:0]     commit_shown_slot_centre;
+  logic [MIGRATIONS-1:0]    commit_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_shown_centre <= 1'b0;
+      commit_shown_slot_centre <= '0;
+    end else begin
+      commit_shown_centre <= commit_shown;
+      commit_shown_slot_centre <= commit_shown_slot;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < MIGRATIONS; s++) begin
+      commit_free[s] = commit_shown_centre && (commit_shown_slot_centre == SLOT_BITS'(s));
     end
   end
 
@@ -741,6 +770,7 @@ module rmu_tracker
       slot_granted <= '0;
       slot_phase <= '0;
       slot_committing <= '0;
+      commit_sent <= '0;
       flip_timer <= '0;
       phase_count <= '0;
       snapshot <= '0;
@@ -758,6 +788,7 @@ module rmu_tracker
           slot_granted[s] <= 1'b0;
           slot_phase[s] <= 1'b0;
           slot_committing[s] <= 1'b0;
+          commit_sent[s] <= 1'b0;
           snapshot_pending[s] <= 1'b1;
           update_sent[s] <= 1'b0;
           update_finished[s] <= 1'b0;
@@ -781,8 +812,12 @@ module rmu_tracker
           slot_granted[s] <= 1'b1;
         end
         if (commit_taken[s]) begin
+          commit_sent[s] <= 1'b1;
+        end
+        if (commit_free[s]) begin
           slot_valid[s] <= 1'b0;
           slot_committing[s] <= 1'b0;
+          commit_sent[s] <= 1'b0;
         end
 
         // Delay after a phase flip, and after a commit for the last line's counts
@@ -850,6 +885,8 @@ module rmu_tracker
         end
         assert (slot_valid[s] || (phase_count[s] == '0))
         else $error("slot %0d is free with requests counted", s);
+        assert (!commit_free[s] || (slot_valid[s] && slot_committing[s] && commit_sent[s]))
+        else $error("slot %0d commit done presented without its commit", s);
       end
     end
   end

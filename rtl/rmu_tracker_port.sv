@@ -1,7 +1,8 @@
 // West-end registers of the copy-engine port. A command is taken only against a credit for a
 // place in the tracker's response queue, so the tracker never has to stall a command it has
 // started. Responses wait here in the output register and a short queue behind it, and the
-// tracker holds one credit for each of these places.
+// tracker holds one credit for each of these places. The port tells the tracker which slot's
+// commit done it presents, at the edge at which it presents it, since the slot is busy until then.
 
 module rmu_tracker_port
   import rmu_pkg::*;
@@ -46,7 +47,9 @@ module rmu_tracker_port
   input  logic [1:0]             response_status,
   input  logic [SLOT_BITS-1:0]   response_slot,
   input  logic [LINE_BITS-1:0]   response_line,
-  output logic                   response_return
+  output logic                   response_return,
+  output logic                   commit_shown,
+  output logic [SLOT_BITS-1:0]   commit_shown_slot
 );
 
   localparam int CREDIT_BITS = $clog2(COMMAND_CREDITS + 1);
@@ -153,12 +156,16 @@ module rmu_tracker_port
   logic                          take_incoming;
   logic                          to_queue;
   logic                          ce_rsp_west_return;
+  logic [RESPONSE_BITS-1:0]      loaded;
+  logic                          commit_shown_west;
+  logic [SLOT_BITS-1:0]          commit_shown_slot_west;
 
   assign incoming = {response_status, response_slot, response_line};
   assign out_free = !ce_rsp_west_valid || ce_rsp_ready;
   assign take_queue = out_free && (queue_count != '0);
   assign take_incoming = out_free && (queue_count == '0) && response_valid;
   assign to_queue = response_valid && !take_incoming;
+  assign loaded = take_queue ? ce_rsp_west_queue[queue_head] : incoming;
 
   function automatic logic [QUEUE_INDEX_BITS-1:0] queue_next(input logic [QUEUE_INDEX_BITS-1:0] index);
     logic [QUEUE_INDEX_BITS-1:0] next;
@@ -200,16 +207,30 @@ module rmu_tracker_port
       if (out_free) begin
         ce_rsp_west_valid <= take_queue || take_incoming;
       end
-      if (take_queue) begin
-        ce_rsp_west_value <= ce_rsp_west_queue[queue_head];
-      end else if (take_incoming) begin
-        ce_rsp_west_value <= incoming;
+      if (take_queue || take_incoming) begin
+        ce_rsp_west_value <= loaded;
       end
       ce_rsp_west_return <= ce_rsp_west_valid && ce_rsp_ready;
     end
   end
 
+  // A commit done is presented from the edge that loads it into the output register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_shown_west <= 1'b0;
+      commit_shown_slot_west <= '0;
+    end else begin
+      commit_shown_west <= (take_queue || take_incoming)
+                        && (loaded[RESPONSE_BITS-1 -: 2] == STATUS_COMMIT_DONE);
+      if (take_queue || take_incoming) begin
+        commit_shown_slot_west <= loaded[LINE_BITS +: SLOT_BITS];
+      end
+    end
+  end
+
   assign response_return = ce_rsp_west_return;
+  assign commit_shown = commit_shown_west;
+  assign commit_shown_slot = commit_shown_slot_west;
   assign ce_rsp_valid = ce_rsp_west_valid;
   assign {ce_rsp_status, ce_rsp_slot, ce_rsp_line} = ce_rsp_west_value;
 
