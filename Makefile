@@ -483,7 +483,7 @@ signoff-case: $(FLOW_DIR)/1_synth.odb
 # Bank 0 alone: updates into its one-place update queue while Issue is held by the init sweep
 # and back to back, a core reset with the place full and with an update offered at the reset
 # edge, and read counters after reads spread over idle cycles (tests/rmu_bank_update_tb.sv)
-.PHONY: bank-update-test bank-update-case init-reset-test init-reset-case
+.PHONY: bank-update-test bank-update-case init-reset-test init-reset-case commit-hold-test commit-hold-case
 CASE_DIR := build/tests/cases
 bank-update-test:
 	tests/run_bank_test.sh rmu_bank_update_tb
@@ -519,6 +519,27 @@ init-reset-case:
 	  echo "init test rejected bank 1 leaving reset early, as it must"; \
 	else \
 	  echo "init test failed, but not on the banks' sweeps"; exit 1; \
+	fi
+
+# Commit done of a move held at the copy-engine response port while a write and a read of the
+# page, two posts and the fill responder meet it (tests/amiens_rmu_commit_hold_tb.sv)
+commit-hold-test:
+	tests/run_top_test.sh amiens_rmu_commit_hold_tb
+
+# The same test on a tracker that frees the slot when it hands its commit done to the port, which
+# it must reject. The case also ignores the port's report of the presented commit done, whose
+# assertion would otherwise stop the run before the bench's verdict.
+commit-hold-case:
+	rm -rf $(CASE_DIR)/early_free && mkdir -p $(CASE_DIR)/early_free && cp -r rtl $(CASE_DIR)/early_free/
+	sed -i -e 's/if (commit_free\[s\]) begin/if (commit_taken[s]) begin/' \
+	  -e "s/commit_free\[s\] = commit_shown_centre/commit_free[s] = 1'b0/" $(CASE_DIR)/early_free/rtl/rmu_tracker.sv
+	if TOP_TEST_DIR=$(CASE_DIR)/early_free/sim tests/run_top_test.sh amiens_rmu_commit_hold_tb \
+	    $(CASE_DIR)/early_free/rtl > $(CASE_DIR)/early_free.log; then \
+	  echo "commit hold test accepted a slot freed before its commit done is presented"; exit 1; \
+	elif grep -q '^BENCH FAIL: write to P line 493 left on hbm lane 0 at frame 0736ef' $(CASE_DIR)/early_free.log; then \
+	  echo "commit hold test rejected the slot freed early, as it must"; \
+	else \
+	  echo "commit hold test failed, but not on the write's frame"; exit 1; \
 	fi
 
 clean-flow:

@@ -54,6 +54,11 @@ top = "amiens_rmu_counter_tb"
 files = ["tests/amiens_rmu_counter_tb.sv"]
 plusargs = ["+test=install_pair,saturated_report"]
 
+[[extra_bench]]
+top = "amiens_rmu_commit_hold_tb"
+files = ["tests/amiens_rmu_commit_hold_tb.sv"]
+plusargs = ["+test=commit_hold"]
+
 # Lockup latches between scan chain segments
 [[allow]]
 what = "latch"

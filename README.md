@@ -246,7 +246,7 @@ folder before the first run.
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
 | `make floorplan-case`, `slvt-case`, `spare-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
-| `make bank-update-test`, `init-reset-test`, `bank-update-case`, `init-reset-case` | unit tests outside the locked bench of the one-place update queue and of both banks leaving reset, and each on a bad RTL copy, which it must reject |
+| `make bank-update-test`, `init-reset-test`, `commit-hold-test`, `bank-update-case`, `init-reset-case`, `commit-hold-case` | unit tests outside the locked bench of the one-place update queue, of both banks leaving reset and of a commit done held at the copy-engine port, and each on a bad RTL copy, which it must reject |
 | `make window-rule-check`, `window-rule-check-case` | the router's rule check of the windows that hold no logic cell, which the drc check never draws, and the same on a database with a wire across a supply strap, which it must reject |
 | `scripts/drc_windows.py`, `scripts/drc_seed_windows.sh` | the windows that each drc draw judged and their union, and the windows that a seed draws, for choosing seeds |
 | `make spare-list` | every spare cell's name, cell and place by island, and the distance from every standard cell to the nearest island, on the routed database (`SPARE_DB` names another) |
