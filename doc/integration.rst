@@ -194,14 +194,21 @@ Resets
 
 ``rst_n`` resets the core and ``axil_aresetn`` the register interface. Both
 are active low and asynchronous at the pins, and each passes a three-stage
-synchronizer inside the block, so the chip needs none. In test mode the
-synchronizers are bypassed and the pins reset the registers directly.
+synchronizer inside the block, so the chip needs none. Every register is reset
+synchronously, so a reset acts only at clock edges. ``clk`` must run while
+``rst_n`` is low, and ``rst_n`` must be low at two or more rising edges of
+``clk``. ``axil_aresetn`` acts only if it is low at a rising edge of
+``axil_aclk``, which runs only while the core is out of reset. In test mode
+the synchronizers are bypassed and the pins reset the registers directly.
 
 At power-up both are asserted. ``rst_n`` is released first, and
 ``axil_aclk`` starts once the core has left reset. ``axil_aresetn`` must then
 stay low for at least four rising edges of ``axil_aclk`` before it is
 released. The L2 command channels stay closed after power-up, so software
-writes ``L2_RESUME`` once the register interface is out of reset.
+writes ``L2_RESUME`` once the register interface is out of reset. The outputs
+on ``clk`` are unknown until the fifth rising edge of ``clk`` with ``rst_n``
+low (E5 in the interface document, Core reset alone), so the chip takes no
+transfer from the block before the edge after it.
 
 Either reset can be applied alone later. A register reset leaves the core
 running. A core reset loses everything in flight inside the core, stops

@@ -57,11 +57,11 @@ Clock, reset and test
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, asynchronous at the pin
+     - core reset, active low, synchronized inside the block
    * - ``axil_aresetn``
      - in
      - 1
-     - register reset, active low, asynchronous at the pin
+     - register reset, active low, synchronized inside the block
    * - ``axil_aclk``
      - out
      - 1
@@ -497,9 +497,10 @@ A response is taken whenever ``fill_rsp_ready`` is high, and is then checked:
 After the install, the requests parked for the page replay in arrival order,
 ahead of new requests to the bank. Each leaves as a hit, unless its entry was
 replaced in the meantime and it misses again. ``BANKn_MISSES``
-counts fill requests sent, and ``BANKn_HITS`` counts requests that bank n sends
-to egress, so every request adds one to ``BANKn_HITS`` once, whether it hit
-at first or not.
+counts the misses of bank n that start a fill request, at their Steer edge,
+so it can run ahead of ``fill_req_*`` while fill requests wait for the port.
+``BANKn_HITS`` counts requests that bank n sends to egress, so every request
+adds one to ``BANKn_HITS`` once, whether it hit at first or not.
 
 Fill responder
 ~~~~~~~~~~~~~~
@@ -534,10 +535,10 @@ Migrations
 
 The copy engine moves a page in four steps. It posts the move into a free slot,
 asks for each line in turn and copies it once it is granted, reports each line
-done, and finally commits. From the post until the commit is done, the slot
-and not the cache decides where requests to the page go. The block itself moves
-no data. The copy engine reads the old frame and writes the new frame over its
-own paths to the devices.
+done, and finally commits. From the post until the slot is free again, the
+slot and not the cache decides where requests to the page go. The block itself
+moves no data. The copy engine reads the old frame and writes the new frame
+over its own paths to the devices.
 
 Commands and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -569,7 +570,8 @@ Commands and responses
      - slot
      - commit done, line 0
      - The cached entry for the page, if any, is updated in place to the new
-       mapping. Commit done follows the rule below, and the slot is then free.
+       mapping. Commit done follows the rule below, and the slot is freed
+       after the commit done is presented.
 
 Every command gets exactly one response, which carries its slot. Acks and
 errors come ``RESPONSE_CYCLES`` after the command when the response port is
@@ -577,8 +579,13 @@ free. A grant or a commit done waits for its conditions while later
 commands are taken and answered, so responses can come out of command order.
 The copy engine tells them apart by slot, status and line. When a response
 cannot be delivered because ``ce_rsp_ready`` is low, ``ce_cmd_ready`` falls
-rather than a response being lost. ``SLOT_BUSY`` bit s is 1 while slot s is
-busy, from its post to its commit done.
+rather than a response being lost.
+
+A slot is busy from its post until it is freed, two edges after the edge C at
+which its commit done is first presented on ``ce_rsp_*``. It is free from
+C + 2 whether or not the copy engine has taken the commit done by then. While
+a commit done waits behind other responses at the port, its slot stays busy
+and committing. ``SLOT_BUSY`` bit s is 1 while slot s is busy.
 
 Destination of a request to a migrating page
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,7 +599,7 @@ whether or not P is in the cache:
 
    * - Slot state at the request's Steer stage
      - Destination
-   * - commit taken, waiting for commit done
+   * - committing (commit taken, slot not yet free)
      - new frame
    * - l below the progress (line already done)
      - new frame
@@ -607,7 +614,10 @@ Steer edge is W + ``SLOT_CYCLES`` or later. A post is seen one edge later,
 from W + ``SLOT_CYCLES`` + 1, because the page is compared at Read. For
 example, an uncontended write to the line of a line request taken at W is held
 if it is admitted at W or later (its Steer edge is then W + 5 or later). One
-admitted at W - 1 goes to the old frame, and the grant waits for it.
+admitted at W - 1 goes to the old frame, and the grant waits for it. A
+committing slot is seen by the requests whose Steer edge is C + 3 or earlier,
+C being the edge at which its commit done is presented. From C + 4 on the
+cache decides.
 
 A request to P that finds an older request to P parked in its bank parks
 behind it, whatever the table says, and takes its destination when it replays.
@@ -658,10 +668,10 @@ done is given when all of these hold:
 * No fill for the page is waiting to be sent, outstanding, or answered and not
   yet installed.
 
-From commit done on, the slot is free, and the page is either absent from the
-cache or cached with the new mapping, whatever mapping a fill response for the
-page carried while the slot was busy. The old frame can be released at commit
-done, provided the fill responder keeps its rules (see Fill responder).
+From commit done on, the page is either absent from the cache or cached with
+the new mapping, whatever mapping a fill response for the page carried while
+the slot was busy. The old frame can be released at commit done, provided the
+fill responder keeps its rules (see Fill responder).
 
 Copy-engine errors
 ~~~~~~~~~~~~~~~~~~
@@ -669,7 +679,10 @@ Copy-engine errors
 A command in any of the cases below gets an error response (status 3) with its
 own slot and line. It changes no state, ``CE_ERRORS`` counts it and
 ``IRQ_STATUS[2]`` is set. Requests to other pages, and the other slots, are
-not disturbed.
+not disturbed. A command taken at edge T is checked against the slots as they
+are after edge T + 2. So a post taken before the edge C at which a slot's
+commit done is presented finds that slot busy, and one taken at C or later
+finds it free.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +694,8 @@ not disturbed.
      - slot number ``MIGRATIONS`` or more, or a command other than post to a
        free slot
    * - post
-     - the slot is busy (also while it waits for commit done), or another
-       busy slot holds the same page
+     - the slot is busy (also while its commit done waits at the port), or
+       another busy slot holds the same page
    * - line request
      - a line is open, the line is not the progress (the next line), the
        progress is 512, or the slot is committing
@@ -693,7 +706,11 @@ not disturbed.
        committing
 
 A line request whose grant has not yet come counts as an open line, so a
-second request for it is an error.
+second request for it is an error. A line counts as granted from the edge at
+which the block decides its grant, one edge before the grant is presented
+when no other response waits and earlier while other responses wait. So a
+line done sent before its grant can be acknowledged, which only a copy engine
+that breaks the protocol does.
 
 The copy engine is expected to copy line L only between its grant and its line
 done, and to leave the old frame unchanged until commit done. After a core
@@ -750,8 +767,9 @@ Hot-page reports
 When a count makes a counter equal to its threshold (``READ_THRESHOLD`` for
 read counters, ``WRITE_THRESHOLD`` for write counters), the page and the kind
 (0 read, 1 write) are sent to the hot-page queue. A counter passes each value
-only once in an epoch, so a page is reported at most once an epoch for each
-kind. Consequences worth checking:
+only once in an epoch unless an install starts it from zero again, so with
+unchanged thresholds a page that stays cached is reported at most once an
+epoch for each kind. Consequences worth checking:
 
 * With threshold 5, the fifth counted read of the epoch reports, and the sixth
   does not.
@@ -760,6 +778,10 @@ kind. Consequences worth checking:
 * Threshold 0 never reports.
 * A threshold lowered below a counter's value gives no report for that counter
   until the next epoch.
+* A threshold raised above a counter that has already reported gives another
+  report when the counter reaches it. With read threshold 3, a page reports at
+  its third read, and if the threshold is then raised to 6 it reports again at
+  its sixth read of the same epoch.
 
 The hot-page queue holds 32 reports in arrival order. A report enters it
 ``REPORT_CYCLES`` after the Steer edge of the request that made it. A report
@@ -775,7 +797,11 @@ Counter query
 
 A write to ``COUNTER_QUERY`` reads one counter (kind, bank, set, way). It
 clears ``COUNTER_RESULT[31]``, and when the read is done ``COUNTER_RESULT``
-holds the count and bit 31 is set. The query takes one Issue slot of its bank.
+holds the count and bit 31 is set. Each query sets bit 31 with its own count
+when its read is done, also after a later query has cleared the bit (a result
+due at the very edge at which a later query clears it is lost). So software
+waits for bit 31 before it writes the next query. The query takes one Issue
+slot of its bank.
 When every request to the bank has been accepted at egress before the query
 is written, the result is the number of counted requests of that entry in the
 current epoch, saturated at 255, and 0 for a counter that a boundary has
@@ -839,8 +865,8 @@ the last write to its line that arrived before it.
        every request that passed Steer before the slot was seen, is accepted,
        and for at least ``GRANT_DELAY``.
    * - A request to a page whose commit is taken
-     - Re-steered to the new frame until commit done, even if the cache still
-       holds the old mapping. The entry is updated in place.
+     - Re-steered to the new frame until the slot is free, even if the cache
+       still holds the old mapping. The entry is updated in place.
    * - A fill for a migrating page that returns with the old mapping
      - After commit done the page is never sent to the old frame, as long as
        the fill responder keeps its rules.
@@ -855,7 +881,7 @@ the last write to its line that arrived before it.
        edge at which a pop takes effect.
    * - Two reads of ``HOT_POP`` in a row
      - They return successive entries. Each entry is returned once.
-   * - A copy-engine command that breaks the protocol
+   * - A copy-engine command in one of the cases of the error table
      - Error response, no state change, other traffic undisturbed.
    * - An event that reaches ``IRQ_STATUS`` at the ``axil_clk`` edge of a
        write of 1 to its bit
@@ -870,9 +896,9 @@ Registers
 Addresses are byte addresses of 32-bit words. Address bits [1:0] are ignored.
 ``bresp`` and ``rresp`` are always 0. Unmapped addresses read 0 and ignore
 writes, reads of write-only registers return 0, and writes to read-only
-registers are ignored. Byte strobes are honoured on the RW and RW1C registers.
-``EPOCH_NOW``, ``L2_RESUME`` and ``COUNTER_QUERY`` must be written with all
-four strobes set.
+registers are ignored. Bits outside the fields read 0 and ignore writes. Byte
+strobes are honoured on the RW and RW1C registers. ``EPOCH_NOW``,
+``L2_RESUME`` and ``COUNTER_QUERY`` must be written with all four strobes set.
 Registers marked core are held in the core and reset by the core reset, the
 others by the register reset.
 
@@ -997,7 +1023,7 @@ is returned by reads whose address is taken after X.
      - RO
      - 0x00000000
      - core
-     - fill requests sent by bank 0, wraps
+     - misses of bank 0 that start a fill request, wraps
    * - 0x048
      - ``BANK1_HITS``
      - RO
@@ -1009,7 +1035,7 @@ is returned by reads whose address is taken after X.
      - RO
      - 0x00000000
      - core
-     - fill requests sent by bank 1, wraps
+     - misses of bank 1 that start a fill request, wraps
    * - 0x050
      - ``IRQ_STATUS``
      - RW1C
@@ -1071,6 +1097,13 @@ register. The ready registers are reset from the last synchronizer stage and
 the rest of the core from the register behind it. Let E1 be the first rising
 edge of ``clk`` at which ``rst_n`` is sampled low, and R1 the first at which
 it is sampled high again.
+
+Every register is reset synchronously, so ``clk`` must run while ``rst_n`` is
+low, and ``rst_n`` must be low at two or more rising edges of ``clk``. A reset
+that no edge samples does nothing. One sampled at E1 alone clears the readys at
+E4, but E5 loads them again from the state before the reset, so a request and
+a command can be taken at R5 while the L2 channels are closed and the banks
+are not initialized. The table below holds for two edges or more.
 
 .. list-table::
    :header-rows: 1
@@ -1194,6 +1227,11 @@ one edge later. Let A1 be the first rising edge of ``axil_clk`` at which it is
 sampled low, and B1 the first at which it is sampled high again. These edges
 are ``axil_clk`` edges.
 
+``axil_aresetn`` acts only if it is low at a rising edge of ``axil_aclk``,
+which runs only while the core is out of reset. A register reset that lies
+wholly within a core reset is therefore lost. The table below holds when
+``axil_aresetn`` is low at two or more of these edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 88
@@ -1237,6 +1275,9 @@ reset at A5, which is R14, the edge at which the core takes it into use (see
 Core reset alone). The L2 command channels are closed after power-up as after
 any core reset, so software writes ``L2_RESUME`` once the register domain has
 left reset (B5 or later). With no move to restart it can do so at once.
+
+At power-up the outputs on ``clk`` are unknown until E5, so the chip takes no
+transfer from the block before E6.
 
 Figures set by the implementation
 ---------------------------------
@@ -1312,9 +1353,10 @@ and a testbench that needs one takes it from this table.
    * - ``EVENT_CYCLES``
      - cycles from the edge X of an event to the edge at which its
        ``IRQ_STATUS`` bit is set. X is the edge at which the report is queued
-       or dropped (bits 0 and 1), ``CE_ERRORS`` steps, one edge before the
-       error is presented (bit 2), or ``FILL_DROPPED`` steps, one edge after
-       the response is taken (bit 3)
+       or dropped (bits 0 and 1), ``CE_ERRORS`` steps, ``RESPONSE_CYCLES`` - 1
+       edges after the command is taken, which is one edge before the error
+       is presented when no other response waits (bit 2), or
+       ``FILL_DROPPED`` steps, one edge after the response is taken (bit 3)
      - 2 if X + 2 is an ``axil_clk`` edge, else 3
    * - ``MIGRATIONS``
      - number of slots after trial synthesis (12 to 24 allowed)
