@@ -243,8 +243,9 @@ found. The model run is named in the last column.
      - serious
      - Commit done only after every lookup that read the set before the
        update's way write has passed Steer while the bank copy still shows
-       the slot. The wire cycles between bank and tracker leave three cycles
-       of margin.
+       the slot. The slot is freed two edges after its commit done is
+       presented, so the wire cycles leave at least six cycles of margin,
+       and more while the commit done waits at the port.
      - ``migration_no_update_drain``, ``+test=migration`` (reads on the
        cycles around every commit)
    * - M-9
@@ -329,11 +330,11 @@ the testbench run that covers it.
        later acceptances count them down (as M-5).
      - ``review_post_race``
    * - DR-16
-     - A page that is not cached is committed, its slot is freed at once, and
-       the copy engine then updates the table behind the fill port. A request
-       that misses between commit done and that update is answered with the
-       old frame, nothing is left to correct it, and the released frame stays
-       cached.
+     - A page that is not cached is committed, its slot is freed two edges
+       after its commit done is presented, and the copy engine then updates
+       the table behind the fill port. A request that misses after the slot
+       is freed and before that update is answered with the old frame,
+       nothing is left to correct it, and the released frame stays cached.
      - serious
      - The interface requires the copy engine to give the fill responder the
        new mapping before it sends the commit, so every fill sent after
@@ -519,7 +520,8 @@ logic that serves no function. Neither changed the RTL or the layout.
 The rows from DR-32 on are the RTL revision of release 1.2, which removes
 logic that serves no function, among it DR-29's. DR-38 to DR-40 are the
 failing cases that were worked through the revision once it was written,
-each with its test.
+each with its test. DR-41 was found in the tracker after release 1.2 was
+built, and changed the RTL and the layout.
 
 .. list-table::
    :header-rows: 1
@@ -742,6 +744,21 @@ each with its test.
        a register reset and resets in test mode, with ``ce_cmd_ready``
        rising at R5 + 257 after each; ``make init-reset-case`` fails it
        with bank 1's reset one edge early
+   * - DR-41
+     - The tracker freed a committing slot when it handed its commit done to
+       the copy-engine port, not when the port presented it. With
+       ``ce_rsp_ready`` low and an error ahead of it, a write and a read of
+       the page missed, a fill answered with the old mapping was installed,
+       and the write left for the old frame after commit done. Posts into
+       the slot and of the page were acknowledged while the commit done
+       waited, and ``SLOT_BUSY`` read 0.
+     - serious
+     - The port reports each commit done at the edge that presents it. The
+       slot stays valid and committing until two edges after that, and a
+       commit done handed to the port is not offered again.
+     - ``make commit-hold-test`` (the case above, 20 checks; ``make
+       commit-hold-case`` fails it with the slot freed at the hand-over),
+       ``migration_no_commit_hold`` and ``migration_no_commit_hold_post``
 
 The design's crossings between ``clk`` and ``axil_clk`` all launch on an
 edge that the two clocks share and are captured at the other clock's next

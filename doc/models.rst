@@ -38,13 +38,24 @@ one ordered return path. The bank puts a marker on that path when its copy
 first shows a phase flip, and the tracker grants only after the marker
 arrives. In the RTL the marker becomes the fixed grant delay of rule 1 below.
 
+Responses wait in a queue that stands for the copy-engine port, and the copy
+engine takes the one at its head whenever it likes. When the tracker queues a
+commit done it marks it as sent and offers it no more, but the slot stays
+committing. The slot is freed and the old frame released when the copy engine
+takes the commit done, which stands for its presentation at the port. The copy
+engine gives the fill responder the new mapping at the same moment, so while
+the slot is busy every fill for the page is answered with the old mapping.
+
 The environment may do any of the following at any time: send an L2 read or
 write, answer a fill request in any order, with the mapping read when the
-request arrived or with the current one, accept at either egress lane, send
-one command that breaks the protocol, and reset the core once, with the copy
-engine reset alongside or left running. After a reset, commands still
-waiting at the copy-engine port and fill requests still at the responder
-survive.
+request arrived or with the current one, accept at either egress lane, take a
+response, send one command that breaks the protocol, and reset the core once,
+with the copy engine reset alongside or left running. A refused post may be
+sent while a commit done waits at the port, and the copy engine then takes
+the commit done only after the post, as it would with ``ce_rsp_ready`` held
+low. After a reset, commands still waiting at the copy-engine port and fill
+requests still at the responder survive. A move whose commit was sent before
+the reset ends on the new frame, and any other move is dropped.
 
 .. list-table:: Message model sizes
    :header-rows: 1
@@ -67,8 +78,9 @@ survive.
 The message model leaves out the second bank, the counters and hot reports,
 two migrations at once, a second migration after the first (setting
 ``MOVES`` to 2 moves page 1 into the freed frame 0 and passes with two
-accesses and no reset, 247,672 states, but is not part of ``make model``),
-and the distance from Read to Steer (compare and decision are one step).
+accesses, no reset and no refused command, 239,589 states, but is not part of
+``make model``), and the distance from Read to Steer (compare and decision are
+one step).
 Refused commands are sent only while no access is in flight, which is safe
 because such a command changes no tracker state and the model checks that.
 The core reset is taken only when it leaves a fill request or a command
@@ -114,10 +126,13 @@ Lanes have three places instead of five. The credit rule is unchanged, so the
 model checks that no lane overflows, but not the full issue rate. The model
 leaves out the second bank, eviction (two pages fit in two ways), hot reports
 and thresholds, the second counter macro (read and write counters use the
-same logic), resets, refused commands and two port events in one cycle. The
-proof of liveness on four million states runs far past five minutes, so
-deadlock is checked as a state that no input can change, other than a drained
-one. A drained bank toggles one bit to stay out of that check.
+same logic), resets, refused commands and two port events in one cycle. Its
+copy engine takes every response in the cycle after it is set and gives the
+fill responder the new mapping with the commit, so a commit done held at the
+port is left to the message model. The proof of liveness on four million
+states runs far past five minutes, so deadlock is checked as a state that no
+input can change, other than a drained one. A drained bank toggles one bit to
+stay out of that check.
 
 Rules fixed by the models
 -------------------------
@@ -169,9 +184,15 @@ place way write.
    for the page. Every lookup that read the set before the in-place write
    must also have passed Steer while the bank copy still shows the slot. The
    last such lookup issues at W-1 and decides in the cycle that ends at W+1.
-   The model raises update done at W, so commit done can be set at W+2 and
-   the bank copy frees at W+3. Raising it one cycle earlier, with the
-   update's Steer register, still passes with one cycle to spare.
+   The pipeline model raises update done at W, so commit done can be set at
+   W+2. That model frees the slot at the same edge, so the bank copy frees at
+   W+3. Raising update done one cycle earlier, with the update's Steer
+   register, still passes with one cycle to spare. The slot stays busy and
+   committing until its commit done is presented on ``ce_rsp_*``, however long
+   the commit done waits at the port, and the tracker offers each commit done
+   once. The RTL frees the slot two edges after the presentation, which is
+   later than the pipeline model does. Holding a slot longer only keeps
+   requests to the page on the new frame.
 #. **Install.** An install compares with the slots like a request. While the
    bank copy holds any slot for the page (active or committing), the install
    writes the slot's new mapping, else the mapping of the response. The
@@ -191,8 +212,11 @@ place way write.
 #. **Fill responses.** A response is dropped unless its id is outstanding and
    its page matches. A response that outlives a core reset must carry a
    mapping read after the reset, or the responder must be reset with the
-   core. The copy engine must give the responder the new mapping before it
-   sends commit.
+   core. While the page's slot is busy a response may carry the old mapping,
+   because the install takes the slot's new one. Every fill sent after commit
+   done is presented must be answered with the new mapping. The message
+   model's copy engine gives the responder the new mapping when it takes the
+   commit done.
 #. **Refused commands.** The tracker answers with an error and changes no
    state for: a post to a busy slot, a post of a page that another slot holds
    (committing included), a line request while a line is requested or for a
@@ -223,28 +247,29 @@ takes about five minutes with compilation.
      - Time
      - Result
    * - message model, one reset and one refused command
-     - 14,347,232
-     - 63,552,036
-     - 118 s
+     - 14,354,234
+     - 63,769,277
+     - 120 s
      - no error, no deadlock
    * - message model, liveness
-     - 1,225,428
-     - 4,437,564
-     - 37 s
+     - 1,186,853
+     - 4,303,257
+     - 36 s
      - no error, liveness proved
    * - pipeline model
      - 4,039,816
      - 27,386,732
-     - 82 s
+     - 76 s
      - no error, no deadlock
 
 ``make model-counterexamples`` takes each rule out in turn and expects a
 counterexample of the kind below. ``make model-dr2`` is the first of them.
 With four threads the search may reach a different case of the same fault
-first, so each run accepts any ownership, mapping, order or count failure of
-its kind. Traces are kept in ``build/model/<run>.log``.
+first, so each run accepts any ownership, mapping, order, count or command
+failure of its kind, and the number of states searched changes from run to
+run. Traces are kept in ``build/model/<run>.log``.
 
-.. list-table:: Counterexamples (each found within 20 s)
+.. list-table:: Counterexamples (each found within 75 s)
    :header-rows: 1
 
    * - Run
@@ -253,55 +278,65 @@ its kind. Traces are kept in ``build/model/<run>.log``.
      - Check that failed
    * - migration_dr2
      - post snapshot and grant delay (DR-2)
-     - 173,272
+     - 193,005
      - write lands in the old frame after its line was granted
    * - migration_no_snapshot
      - post snapshot (DR-2)
-     - 1,165,630
+     - 242,651
      - write lands in the old frame after its line was granted
    * - migration_no_grant_wait
      - grant delay (DR-2)
-     - 60,552
+     - 151,941
      - write lands in the old frame after its line was granted
    * - migration_no_install_compare
      - install slot compare (DR-3)
-     - 271,683
+     - 6,262,380
      - cached mapping points at a frame of its page
    * - migration_no_update_drain
      - lookups that read before the in-place write
-     - 700,007
+     - 319,228
      - request reaches a freed frame
    * - migration_no_fill_page_check
      - page check on fill responses (DR-7)
-     - 7,516
+     - 20,653
      - cached mapping points at a frame of its page
    * - migration_stale_fill
      - responder answers a pre-reset request with a pre-reset mapping
-     - 2,830,832
+     - 5,087,151
      - cached mapping points at a frame of its page
+   * - migration_no_commit_hold
+     - slot busy until its commit done is presented, without resets and
+       refused commands
+     - 918,465
+     - cached mapping points at a frame of its page
+   * - migration_no_commit_hold_post
+     - slot busy until its commit done is presented, without resets and L2
+       accesses
+     - 377
+     - bad command accepted
    * - bank_pipeline_grant_delay_2
      - grant at F+3
-     - 35,399
+     - 31,405
      - copy reads the line before an older write lands
    * - bank_pipeline_snapshot_delay_4
      - snapshot at P+4
-     - 696,048
+     - 301,796
      - copy reads the line before an older write lands
    * - bank_pipeline_no_replay_bypass
      - parking behind a request in flight
-     - 16,372
+     - 23,870
      - request leaves the bank ahead of an older request to its page
    * - bank_pipeline_no_epoch_check
      - epoch tag of each access (DR-5)
-     - 27,433
+     - 30,737
      - counters equal the requests sent to egress in this epoch
    * - bank_pipeline_count_parked
      - count only what Steer sends (DR-10)
-     - 48,744
+     - 40,672
      - counters equal the requests sent to egress in this epoch
    * - bank_pipeline_write_beats_mark
      - mark wins over a write-back on the same edge
-     - 8,985
+     - 65,412
      - counters equal the requests sent to egress in this epoch
 
 Counterexamples as testbench cases
@@ -371,6 +406,20 @@ run the copy to commit and send reads of A on every cycle from ten cycles
 before to ten cycles after the commit command. Every read after commit done
 must go to the link lane with frame 2, and commit done must come after the
 last read that went to frame 0 is accepted.
+
+**Commit done held at the port.** Page A is not cached, and its commit done
+waits at the port behind an error response while ``ce_rsp_ready`` is low. If
+the slot were freed when the commit done entered the port, a read of A would
+miss in that time, its fill would be answered with frame 0 (the responder may
+still give the old mapping), and the read would reach frame 0 after commit
+done. A post into A's slot, or of A into another slot, would be acknowledged.
+Fix: the slot stays busy until its commit done is presented. Testbench: run
+the copy of A, hold ``ce_rsp_ready`` low with an error response waiting, and
+commit. While the commit done waits, send a write and a read of A with a
+responder that answers A with frame 0, post A into another slot and another
+page into A's slot. No fill for A may be sent, both requests must go to frame
+2, ``SLOT_BUSY`` must hold A's bit until the commit done is presented, and
+both posts must get an error.
 
 **Fill returning after the commit (DR-3).** A write to A line 1 misses before
 the post and waits for its fill. The copy runs both lines and commits. The

@@ -8,6 +8,7 @@ const
   FILL_PAGE_CHECK: true;
   UPDATE_DRAIN: true;
   STALE_FILL_CURRENT: true;
+  HOLD_UNTIL_PRESENTED: true;
 
   -- sizes
   PAGES: 2;
@@ -140,6 +141,7 @@ type
     snapCount: Count;
     waitFlip: boolean;
     updateDone: boolean;
+    commitSent: boolean;
   end;
 
   View: record
@@ -637,6 +639,14 @@ begin
   slot[s].state := SLOT_FREE;
 end;
 
+-- The old frame is released with the slot
+procedure FreeCommitted(s: SlotId);
+begin
+  ownerValid[slot[s].oldFrame] := false;
+  undefine ownerPage[slot[s].oldFrame];
+  FreeSlot(s);
+end;
+
 procedure FreeView(s: SlotId);
 begin
   undefine view[s];
@@ -676,6 +686,7 @@ begin
       slot[c.slot].snapCount := 0;
       slot[c.slot].waitFlip := false;
       slot[c.slot].updateDone := false;
+      slot[c.slot].commitSent := false;
       PushResponse(STATUS_ACK, c.slot, 0, c.expectError);
     else
       PushResponse(STATUS_ERROR, c.slot, 0, c.expectError);
@@ -704,6 +715,7 @@ begin
     if slot[c.slot].state = SLOT_ACTIVE & !slot[c.slot].lineRequested & slot[c.slot].progress = LINES then
       slot[c.slot].state := SLOT_COMMITTING;
       slot[c.slot].updateDone := false;
+      slot[c.slot].commitSent := false;
     else
       PushResponse(STATUS_ERROR, c.slot, 0, c.expectError);
     end;
@@ -753,10 +765,12 @@ begin
     end;
   end;
 
-  -- migration in progress is lost, data is whatever the mapped frame holds
+  -- migration in progress is lost, data is whatever the mapped frame holds.
+  -- A move whose commit was sent is finished on the new frame.
   if engine.state != CE_IDLE then
     p := MovePage(engine.move);
-    if backing[p] = MoveNew(engine.move) then
+    if engine.state = CE_COMMIT_SENT then
+      backing[p] := MoveNew(engine.move);
       ownerValid[MoveOld(engine.move)] := false;
       undefine ownerPage[MoveOld(engine.move)];
     else
@@ -1152,6 +1166,7 @@ ruleset s: SlotId do
 
   rule "tracker commit done"
     slot[s].state = SLOT_COMMITTING
+    & !slot[s].commitSent
     & slot[s].updateDone
     & slot[s].count[0] = 0
     & slot[s].count[1] = 0
@@ -1161,18 +1176,22 @@ ruleset s: SlotId do
     & responseCount < RESPONSE_DEPTH
   ==>
   begin
-    -- the old frame is free from here on
-    ownerValid[slot[s].oldFrame] := false;
-    undefine ownerPage[slot[s].oldFrame];
-    FreeSlot(s);
+    -- the slot stays committing until the copy engine takes its commit done
+    if HOLD_UNTIL_PRESENTED then
+      slot[s].commitSent := true;
+    else
+      FreeCommitted(s);
+    end;
     PushResponse(STATUS_COMMIT_DONE, s, 0, false);
   end;
 end;
 
 ------------------------------------------------------------------------
 -- Fill responder, which answers in any order with the mapping it read
--- at request time or with the current one. A request that outlived a core
--- reset is answered with the mapping read after the reset.
+-- at request time or with the current one. It learns the new mapping of a
+-- page only when the copy engine takes the commit done, so while the slot is
+-- busy it answers with the old one. A request that outlived a core reset is
+-- answered with the mapping read after the reset.
 
 ruleset i: 0..RESPONDER_DEPTH-1; current: boolean do
   rule "fill response"
@@ -1256,14 +1275,16 @@ rule "engine commit"
   engine.state = CE_READY & engine.next = LINES & commandCount < COMMAND_DEPTH
 ==>
 begin
-  -- the fill responder learns the new mapping before the commit
-  backing[MovePage(engine.move)] := MoveNew(engine.move);
   engine.state := CE_COMMIT_SENT;
   PushCommand(OP_COMMIT, 0, 0, 0, 0, 0, false, false, false);
 end;
 
+-- A commit done is taken only after the copy engine's refused command has
+-- been taken, as with ce_rsp_ready held low, so that a post sent while the
+-- commit done waits at the port meets a busy slot.
 rule "engine response"
   responseCount > 0
+  & (commandCount = 0 | response[0].status != STATUS_COMMIT_DONE)
 ==>
 var r: Response;
 begin
@@ -1282,6 +1303,12 @@ begin
     engine.state := CE_READY;
     engine.next := engine.next + 1;
   elsif r.status = STATUS_COMMIT_DONE & engine.state = CE_COMMIT_SENT then
+    -- commit done presented, and the fill responder learns the new mapping
+    if HOLD_UNTIL_PRESENTED then
+      assert slot[r.slot].state = SLOT_COMMITTING & slot[r.slot].commitSent "commit done for a slot that is not committing";
+      FreeCommitted(r.slot);
+    end;
+    backing[MovePage(engine.move)] := MoveNew(engine.move);
     undefine engine;
     engine.state := CE_IDLE;
   else
@@ -1304,6 +1331,12 @@ begin
        | engine.state = CE_COPIED | engine.state = CE_DONE_SENT;
 end;
 
+-- busy until the copy engine takes its commit done
+function SlotSurelyBusy(): boolean;
+begin
+  return SlotSurelyActive() | engine.state = CE_COMMIT_SENT;
+end;
+
 function LineSurelyRequested(): boolean;
 begin
   return engine.state = CE_LINE_SENT | engine.state = CE_GRANTED | engine.state = CE_COPIED;
@@ -1313,7 +1346,7 @@ ruleset kind: 0..5 do
   rule "engine bad command"
     badLeft > 0 & commandCount < COMMAND_DEPTH & Quiet()
     & (kind = 5
-       | (kind <= 1 & SlotSurelyActive())
+       | (kind <= 1 & SlotSurelyBusy())
        | (kind = 2 & LineSurelyRequested())
        | (kind >= 3 & engine.state = CE_READY & engine.next < LINES))
   ==>

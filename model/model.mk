@@ -20,6 +20,7 @@ OWNERSHIP_ERRORS := write lands in the old frame after its line was granted|copy
 MAPPING_ERRORS := cached mapping points at a frame of its page|request reaches a freed frame|request reaches a frame of another page|read returns stale data
 ORDER_ERRORS := request leaves the bank ahead of an older request to its page|read returns stale data
 COUNT_ERRORS := counters equal the requests sent to egress in this epoch
+COMMAND_ERRORS := bad command accepted|bad or stale command was accepted
 
 # sed expression that sets a constant of a model
 model_const = -e 's/^\(  $(1):\).*;/\1 $(2);/'
@@ -35,10 +36,10 @@ define model_check
 	rumur --threads $(MODEL_THREADS) --colour off $(3) $(MODEL_DIR)/$(1).m --output $(MODEL_DIR)/$(1).c
 	$(MODEL_CC) $(MODEL_CFLAGS) $(MODEL_DIR)/$(1).c -o $(MODEL_DIR)/$(1)
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1; \
-	status=$$?; \
+	status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -E '^[[:space:]]+[0-9]+ states,' $(MODEL_DIR)/$(1).log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	states=$$(grep -E '^[[:space:]]+[0-9]+ states,' $(MODEL_DIR)/$(1).log | tail -n 1 | sed 's/^[[:space:]]*//' || true); \
 	echo "$(1): exit $$status after $$seconds s, $$states"; \
 	if [ $$status -eq 124 ]; then \
 	  echo "$(1): FAIL, ran past $(MODEL_TIMEOUT) s"; exit 1; \
@@ -86,6 +87,8 @@ model-counterexamples: model-dr2
 	$(call model_check,migration_no_update_drain,$(MIGRATION_MODEL),$(MIGRATION_FLAGS),$(call model_const,UPDATE_DRAIN,false),$(MAPPING_ERRORS))
 	$(call model_check,migration_no_fill_page_check,$(MIGRATION_MODEL),$(MIGRATION_FLAGS),$(call model_const,FILL_PAGE_CHECK,false),$(MAPPING_ERRORS))
 	$(call model_check,migration_stale_fill,$(MIGRATION_MODEL),$(MIGRATION_FLAGS),$(call model_const,STALE_FILL_CURRENT,false),$(MAPPING_ERRORS))
+	$(call model_check,migration_no_commit_hold,$(MIGRATION_MODEL),$(MIGRATION_FLAGS),$(call model_const,HOLD_UNTIL_PRESENTED,false) $(call model_const,RESETS,0) $(call model_const,BAD_COMMANDS,0),$(MAPPING_ERRORS))
+	$(call model_check,migration_no_commit_hold_post,$(MIGRATION_MODEL),$(MIGRATION_FLAGS),$(call model_const,HOLD_UNTIL_PRESENTED,false) $(call model_const,RESETS,0) $(call model_const,ACCESSES,0),$(COMMAND_ERRORS))
 	$(call model_check,bank_pipeline_grant_delay_2,$(PIPELINE_MODEL),$(PIPELINE_FLAGS),$(call model_const,GRANT_DELAY,2),$(OWNERSHIP_ERRORS))
 	$(call model_check,bank_pipeline_snapshot_delay_4,$(PIPELINE_MODEL),$(PIPELINE_FLAGS),$(call model_const,SNAPSHOT_DELAY,4),$(OWNERSHIP_ERRORS))
 	$(call model_check,bank_pipeline_no_replay_bypass,$(PIPELINE_MODEL),$(PIPELINE_FLAGS),$(call model_const,REPLAY_BYPASS,false),$(ORDER_ERRORS))
