@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 export FLOW_DIR NUM_CORES DONT_USE_CELLS
 OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all synth floorplan pdn place scan cts route fix final test early ci signoff check-floorplan floorplan-case picture clean-flow FORCE
+.PHONY: all synth floorplan pdn place scan cts route fix sync final test early ci signoff check-floorplan floorplan-case picture clean-flow FORCE
 .PHONY: unit-counts four-state four-state-case check-scan check-final slvt-case scan-check-case scan-sim scan-sim-case
 all: place
 
@@ -74,6 +74,9 @@ $(FLOW_DIR)/route.inputs: FORCE
 
 $(FLOW_DIR)/fix.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/route_fix.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/fix_session.sh flow/amiens_rmu.sdc,$(DONT_USE_CELLS) $(FIX_STEPS) 10)
+
+$(FLOW_DIR)/sync.inputs: FORCE
+	$(call stamp,flow/kit.tcl flow/routed_kit.tcl flow/sync_hold.tcl flow/route_fix_route.tcl flow/route_fix_check.tcl flow/fix_session.sh flow/amiens_rmu.sdc,$(DONT_USE_CELLS))
 
 $(FLOW_DIR)/final.inputs: FORCE
 	$(call stamp,flow/kit.tcl flow/final.tcl flow/gds_cuts.py flow/amiens_rmu.sdc,)
@@ -155,8 +158,30 @@ $(FLOW_DIR)/5_fix.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/fix.inputs
 	  SESSION_ROUTE_CORES=$(ROUTE_CORES) SESSION_ROUTE_LOG=$(FLOW_DIR)/5_6_fix_route \
 	  SESSION_CHECK_LOG=$(FLOW_DIR)/5_7_fix_check flow/fix_session.sh $(FLOW_DIR)/fix.inputs
 
+# Reset synchronizers in shift on the routed database, timed at FF on
+# extracted wires, then one routing session for the buffers added, and the
+# same timing again on the routed result (flow/sync_hold.tcl)
+SYNC_DIR := $(FLOW_DIR)/sync
+SYNC_ENV = KIT_UPDATE_DIR= FIX_DIR=$(SYNC_DIR) FIX_PREFIX=sync KIT_CORNERS=fast
+sync: $(FLOW_DIR)/5_sync.odb
+$(FLOW_DIR)/5_sync.odb: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/sync.inputs
+	mkdir -p $(SYNC_DIR)
+	$(SYNC_ENV) FIX_IN=$(FLOW_DIR)/5_fix.odb FIX_OUT=$(SYNC_DIR)/5_8_sync.odb \
+	  $(OPENROAD) -log $(FLOW_DIR)/5_8_sync.log flow/sync_hold.tcl
+	if (( $$(cat $(SYNC_DIR)/sync_added.txt) > 0 )); then \
+	  KIT_UPDATE_DIR= FIX_DIR=$(SYNC_DIR) FIX_PREFIX=sync SESSION_DIR=$(SYNC_DIR) SESSION_IN=$(SYNC_DIR)/5_8_sync.odb \
+	    SESSION_OUT=$(SYNC_DIR)/5_sync.odb SESSION_ROUNDS= SESSION_PASSES=8 SESSION_ROUND_CORES=$(NUM_CORES) \
+	    SESSION_ROUTE_CORES=$(ROUTE_CORES) SESSION_ROUTE_LOG=$(FLOW_DIR)/5_9_sync_route \
+	    SESSION_CHECK_LOG=$(FLOW_DIR)/5_9_sync_check flow/fix_session.sh $(FLOW_DIR)/sync.inputs; \
+	else \
+	  cp $(FLOW_DIR)/5_fix.odb $(SYNC_DIR)/5_sync.odb; \
+	fi
+	$(SYNC_ENV) SYNC_VERIFY=1 FIX_IN=$(SYNC_DIR)/5_sync.odb \
+	  $(OPENROAD) -log $(FLOW_DIR)/5_9_sync_verify.log flow/sync_hold.tcl
+	mv $(SYNC_DIR)/5_sync.odb $@
+
 final: $(FLOW_DIR)/6_final.gds
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_fix.odb $(FLOW_DIR)/final.inputs
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/5_sync.odb $(FLOW_DIR)/final.inputs
 	$(OPENROAD) -log $(FLOW_DIR)/6_final.log flow/final.tcl
 
 # Checks
@@ -425,7 +450,7 @@ CHECK_CORES := 1
 # that ran their own make side by side would race on them and could start the
 # flow again. The flow is complete by then, so each part's make holds them as
 # they are.
-SETTLED := $(foreach stage,synth floorplan pdn place scan cts reorder repair route fix final,-o $(FLOW_DIR)/$(stage).inputs) \
+SETTLED := $(foreach stage,synth floorplan pdn place scan cts reorder repair route fix sync final,-o $(FLOW_DIR)/$(stage).inputs) \
   -o $(KIT_UPDATE_DIR)/dont_use.txt
 PART := scripts/signoff_part.sh run $(SIGNOFF_LOGS)
 FLOW_MAKE = $(MAKE) --no-print-directory

@@ -1,7 +1,7 @@
 # Amiens-RMU final views: database, DEF, netlist, extracted timing and GDS
 
 set flow_dir $::env(FLOW_DIR)
-read_db $flow_dir/5_fix.odb
+read_db $flow_dir/5_sync.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_constraints
