@@ -510,13 +510,15 @@ From release 1.2 the block carries 16 spare cells and a tie cell in each of
 its islands, about one in a hundred of its standard cells, so that a
 functional bug found after the base layers are made can be mended in the
 metal layers alone (doc/plan.rst, Spare cells). The islands of release
-1.2 are below, from its final database; doc/spare_cells_1_2.txt lists all
-640 spares of that database by name, cell, place, orientation and state,
+1.2.1 are below, from its final database; doc/spare_cells.txt lists all
+608 spares of that database by name, cell, place, orientation and state,
 written by ``make spare-list`` (``SPARE_DB`` names another database). All
-640 are free. On the final database the distance from a standard cell to
-the nearest island's centre is 12.3 um at the median and 25.6 um at the
-99th percentile; the farthest is 42.2 um, a clock-tree feed buffer at the
-die's top edge (``clock_feed_28_5``, from ``spare_bank0_5``). The list is
+608 are free. On the final database the distance from a standard cell to
+the nearest island's centre is 12.9 um at the median and 25.7 um at the
+99th percentile; the farthest is 39.7 um, the buffer of ``scan_in[5]`` at
+the die's east edge (``scan_in_5_buffer``, from ``spare_hot_queue_2``).
+The number of islands follows the placement of each unit's logic (40 in
+release 1.2's build, 38 in 1.2.1's). The list is
 the one to work from, and is written again whenever the RTL or the
 placement changes, since the islands move with them. Each island's name
 gives its unit, and its spares are named ``<island>_<kind>_<i>`` with the
@@ -533,164 +535,156 @@ cell ``<island>_tie`` on the net ``<island>_low``.
      - Clock leaf
    * - ``spare_bank0_0``
      - 16, 16
-     - 141.498, 64.513
-     - clk (clknet_leaf_281_clk)
+     - 144.073, 66.875
+     - clk (clknet_leaf_242_clk)
    * - ``spare_bank0_1``
      - 16, 16
-     - 58.132, 23.270
-     - clk (clknet_leaf_52_clk)
+     - 52.064, 21.093
+     - clk (clknet_leaf_34_clk)
    * - ``spare_bank0_2``
      - 16, 16
-     - 134.218, 35.066
-     - clk (clknet_leaf_138_clk)
+     - 84.045, 39.116
+     - clk (clknet_leaf_79_clk)
    * - ``spare_bank0_3``
      - 16, 16
-     - 26.147, 13.179
-     - clk (clknet_leaf_13_clk)
+     - 15.587, 23.220
+     - clk (clknet_leaf_20_clk)
    * - ``spare_bank0_4``
      - 16, 16
-     - 84.079, 37.327
-     - clk (clknet_leaf_83_clk)
+     - 166.149, 50.979
+     - clk (clknet_leaf_295_clk)
    * - ``spare_bank0_5``
      - 16, 16
-     - 12.171, 49.207
-     - clk (clknet_leaf_183_clk)
+     - 14.105, 51.046
+     - clk (clknet_leaf_172_clk)
    * - ``spare_bank0_6``
      - 16, 16
-     - 172.045, 45.123
-     - clk (clknet_leaf_310_clk)
+     - 136.179, 84.965
+     - clk (clknet_leaf_200_clk)
    * - ``spare_bank0_7``
      - 16, 16
-     - 136.081, 84.999
-     - clk (clknet_leaf_212_clk)
+     - 37.076, 21.076
+     - clk (clknet_leaf_22_clk)
    * - ``spare_bank0_8``
      - 16, 16
-     - 44.119, 23.135
-     - clk (clknet_leaf_66_clk)
+     - 124.164, 53.223
+     - clk (clknet_leaf_168_clk)
    * - ``spare_bank0_9``
      - 16, 16
-     - 126.115, 49.156
-     - clk (clknet_leaf_173_clk)
+     - 76.111, 19.153
+     - clk (clknet_leaf_796_clk)
    * - ``spare_bank0_10``
      - 16, 16
-     - 77.714, 41.293
-     - clk (clknet_leaf_81_clk)
+     - 78.055, 41.664
+     - clk (clknet_leaf_78_clk)
    * - ``spare_bank0_11``
      - 16, 16
-     - 297.953, 85.100
-     - clk (clknet_leaf_333_clk)
+     - 24.139, 11.070
+     - clk (clknet_leaf_5_clk)
    * - ``spare_bank0_12``
      - 16, 16
-     - 18.091, 13.196
-     - clk (clknet_leaf_16_clk)
-   * - ``spare_bank0_13``
-     - 16, 16
-     - 37.329, 41.495
-     - clk (clknet_leaf_70_clk)
-   * - ``spare_bank0_14``
-     - 16, 16
-     - 77.920, 41.445
-     - clk (clknet_leaf_81_clk)
+     - 37.241, 41.512
+     - clk (clknet_leaf_68_clk)
    * - ``spare_bank1_0``
      - 16, 16
-     - 301.676, 17.752
-     - clk (clknet_leaf_512_clk)
+     - 300.423, 16.689
+     - clk (clknet_leaf_501_clk)
    * - ``spare_bank1_1``
      - 16, 16
-     - 310.170, 63.112
-     - clk (clknet_leaf_376_clk)
+     - 310.231, 59.163
+     - clk (clknet_leaf_361_clk)
    * - ``spare_bank1_2``
      - 16, 16
-     - 272.202, 19.068
-     - clk (clknet_leaf_577_clk)
+     - 274.176, 16.976
+     - clk (clknet_leaf_563_clk)
    * - ``spare_bank1_3``
      - 16, 16
-     - 324.231, 69.153
-     - clk (clknet_leaf_356_clk)
+     - 316.212, 79.110
+     - clk (clknet_leaf_324_clk)
    * - ``spare_bank1_4``
      - 16, 16
-     - 298.203, 43.216
-     - clk (clknet_leaf_473_clk)
+     - 276.370, 41.850
+     - clk (clknet_leaf_463_clk)
    * - ``spare_bank1_5``
      - 16, 16
-     - 258.334, 25.025
-     - clk (clknet_leaf_457_clk)
+     - 234.260, 41.394
+     - clk (clknet_leaf_428_clk)
    * - ``spare_bank1_6``
      - 16, 16
-     - 290.143, 3.172
-     - clk (clknet_leaf_544_clk)
-   * - ``spare_bank1_7``
-     - 16, 16
-     - 234.233, 41.799
-     - clk (clknet_leaf_437_clk)
+     - 260.102, 41.782
+     - clk (clknet_leaf_462_clk)
    * - ``spare_egress0_0``
      - 16, 16
-     - 108.099, 7.593
-     - clk (clknet_leaf_776_clk)
-   * - ``spare_egress0_1``
-     - 16, 16
-     - 86.226, 3.206
-     - clk (clknet_leaf_821_clk)
+     - 101.862, 9.416
+     - clk (clknet_leaf_784_clk)
    * - ``spare_egress1_0``
      - 16, 16
-     - 211.512, 8.319
-     - clk (clknet_leaf_590_clk)
+     - 227.078, 5.906
+     - clk (clknet_leaf_575_clk)
+   * - ``spare_egress1_1``
+     - 16, 16
+     - 256.106, 7.020
+     - clk (clknet_leaf_573_clk)
    * - ``spare_fill_0``
      - 16, 16
-     - 250.187, 23.152
-     - clk (clknet_leaf_620_clk)
+     - 258.219, 26.915
+     - clk (clknet_leaf_444_clk)
    * - ``spare_fill_1``
      - 16, 16
-     - 208.121, 35.116
-     - clk (clknet_leaf_638_clk)
+     - 202.039, 33.108
+     - clk (clknet_leaf_628_clk)
    * - ``spare_fill_2``
      - 16, 16
-     - 238.178, 23.220
-     - clk (clknet_leaf_621_clk)
+     - 234.084, 41.529
+     - clk (clknet_leaf_428_clk)
    * - ``spare_fill_3``
      - 16, 16
-     - 188.296, 10.935
-     - clk (clknet_leaf_605_clk)
+     - 198.252, 3.189
+     - clk (clknet_leaf_579_clk)
    * - ``spare_hot_queue_0``
      - 16, 16
-     - 334.190, 25.008
-     - clk (clknet_leaf_491_clk)
+     - 332.263, 25.093
+     - clk (clknet_leaf_481_clk)
    * - ``spare_hot_queue_1``
      - 16, 16
-     - 330.245, 16.841
-     - clk (clknet_leaf_523_clk)
+     - 318.240, 25.008
+     - clk (clknet_leaf_482_clk)
+   * - ``spare_hot_queue_2``
+     - 16, 16
+     - 332.044, 22.865
+     - clk (clknet_leaf_515_clk)
    * - ``spare_ingress_0``
      - 16, 16
-     - 175.370, 69.373
-     - clk (clknet_leaf_246_clk)
+     - 177.631, 67.348
+     - clk (clknet_leaf_308_clk)
    * - ``spare_ingress_1``
      - 16, 16
-     - 164.117, 85.083
-     - clk (clknet_leaf_217_clk)
-   * - ``spare_ingress_2``
-     - 16, 16
-     - 189.291, 57.206
-     - clk (clknet_leaf_318_clk)
+     - 166.129, 83.227
+     - clk (clknet_leaf_209_clk)
    * - ``spare_registers_0``
      - 16, 16
-     - 332.925, 50.540
-     - axil_clk (clknet_4_3_0_net341)
+     - 330.269, 51.148
+     - axil_clk (clknet_4_1_0_net342)
    * - ``spare_registers_1``
      - 16, 16
-     - 349.115, 59.113
-     - axil_clk (clknet_4_15_0_net341)
+     - 348.254, 61.053
+     - axil_clk (clknet_4_15_0_net342)
    * - ``spare_tracker_0``
      - 16, 16
-     - 168.299, 21.110
-     - clk (clknet_leaf_741_clk)
+     - 166.811, 16.621
+     - clk (clknet_leaf_745_clk)
    * - ``spare_tracker_1``
      - 16, 16
-     - 158.123, 5.045
-     - clk (clknet_leaf_764_clk)
+     - 132.146, 33.226
+     - clk (clknet_leaf_665_clk)
    * - ``spare_tracker_2``
      - 16, 16
-     - 144.147, 9.028
-     - clk (clknet_leaf_771_clk)
+     - 138.265, 11.137
+     - clk (clknet_leaf_773_clk)
+   * - ``spare_tracker_3``
+     - 16, 16
+     - 54.018, 7.036
+     - clk (clknet_leaf_833_clk)
 
 
 A change that uses a spare gate goes as follows:
@@ -705,14 +699,13 @@ A change that uses a spare gate goes as follows:
    incrementally, and write the netlist, GDS and views again.
 
 A spare flop is already on a leaf of its unit's clock tree (``clk``, or
-``axil_clk`` for the registers island) and on a scan chain, so a change
+``axil_clk`` for the registers islands) and on a scan chain, so a change
 rewires only its D, from the tie net to the new logic, and adds loads to its
-QN. QN must keep driving the next flop's SI (in two islands through a hold
+QN. QN must keep driving the next flop's SI (directly, or through a hold
 buffer that the shift-mode repair added), SE stays on the scan-enable
 tree, and the chain list and its order stay valid, so test patterns need
-only be made again from the changed netlist. The spare flops add 78 places
-to the eight chains in the placement run of 1.2 (two an island), shifted
-like any other.
+only be made again from the changed netlist. The spare flops add 76 places
+to the eight chains in 1.2.1 (two an island), shifted like any other.
 
 The spares cost nothing at the pins, the outline or the grid, since every
 input is tied and every output open. In the frozen block's own sign-off

@@ -242,7 +242,7 @@ folder before the first run.
 |---|---|
 | `make test` | the test command: `signoff run signoff/amiens_rmu.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | both Murphi models (outside CI, about 5 minutes) |
-| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed with every other wired net held in place, in passes of one session each, and a stopped run goes on from its last finished round or checked pass (flow/fix_session.sh); `final` writes the GDS |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `route`, `fix`, `sync`, `final` | the flow, each stage from the one whose inputs changed; `fix` repairs the routed database with extracted wires, one corner a round, and routes what the rounds changed with every other wired net held in place, in passes of one session each, and a stopped run goes on from its last finished round or checked pass (flow/fix_session.sh); `sync` buffers the reset pins' paths into their synchronizers to 10 ps of hold in shift at FF on extracted wires and routes them the same way; `final` writes the GDS |
 | `make check-floorplan`, `check-scan`, `check-final` | the floorplan, SLVT and scan check on the placed, stitched or final database |
 | `make four-state`, `scan-sim` | the four-state simulation and the scan shift simulation |
 | `make floorplan-case`, `slvt-case`, `spare-case`, `scan-check-case`, `four-state-case`, `scan-sim-case` | each own check on a bad input, which it must reject |
