@@ -314,8 +314,8 @@ check on each routed database.
      - ECO
    * - VDD
      - 18.9 mV (3%)
-     - 11.6 mV (1.66%) (release 1.1, runs/release_1_1.rst)
-     - 11.6 mV (1.66%) (release 1.1)
+     - 11.6 mV (1.66%) (release 1.2.1, runs/release_1_2_1.rst)
+     - 11.6 mV (1.66%) (release 1.2.1)
    * - VSS
      - 18.9 mV (3%)
      - 10.6 mV (1.52%)
@@ -354,7 +354,7 @@ chip:
   met with the budgets' minimum outside delay of 0 on every port, as
   before.
 
-Release 1.2: what changes for chip integration
+Release 1.2: what changed for chip integration
 ----------------------------------------------
 
 Release 1.2 (the build of c976fb6, runs/release_1_2.rst) revises the RTL
@@ -378,6 +378,38 @@ chip:
   +4.1 ps in the frozen block and +5.1 ps in the ECO by the flow's timing (1.1: +0.1 and +2.6 ps), and the input ports are no longer the
   worst hold paths. Setup at SS is +18.9 ps and +11.2 ps (1.1: +25.0 and +14.7 ps).
 
+Release 1.2.1: what changes for chip integration
+------------------------------------------------
+
+Release 1.2.1 (the build of 7fe1c51, runs/release_1_2_1.rst) mends the
+migration tracker and is laid out again from synthesis. For the chip:
+
+- Copy engine: a committing slot stays busy until its commit done is
+  presented on ``ce_rsp_*``, and is free two edges later (interface,
+  Commands and responses). While a commit done waits at the port behind
+  other responses, requests to the page still go to the new frame with no
+  fill, ``SLOT_BUSY`` keeps the slot's bit, and a post into the slot or of
+  the page gets an error. The fill responder must answer every fill sent
+  after commit done is presented with the new mapping; a copy engine that
+  gives the responder the new mapping before it sends the commit, as 1.2
+  asked, already does.
+- Pins, pin order, outline, SRAM places and the power grid: unchanged.
+  ``make layout-compare`` finds the outline, rows, 12 SRAM places, 18 grid
+  layers and all 700 pins of the frozen block equal to 1.0's.
+- Port budgets, clocks, resets, supplies and every other latency at the
+  ports: unchanged.
+- Scan: the eight chains keep their ports and lockup latches and hold
+  14,165 flops, 76 of them spare flops. Test patterns must be made from
+  1.2.1's netlist.
+- Spare cells: 608 in 38 islands, listed below by name and place; the
+  islands moved with the new placement, so 1.2's list does not apply.
+- Netlists, SPEF and timing views: all new, and 1.2's must not be mixed with
+  1.2.1's layout. Setup at SS is +10.9 ps in the frozen
+  block and +32.0 ps in the ECO, hold at FF +3.8 and +5.2 ps
+  (1.2: +18.9 and +11.2 ps, +4.1 and +5.1 ps). The mean arrival of ``clk``
+  at the block's registers in sign-off is 384.4 ps at SS, 284.4 ps at TT and
+  228.3 ps at FF.
+
 Hand-off views
 --------------
 
@@ -389,7 +421,8 @@ flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/
 ``make handoff`` wrote every view below for both, from the signed-off
 frozen database of release 1.1 and its signed-off ECO
 (database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
-and FF, and the SDC of both modes).
+and FF, and the SDC of both modes). They have not been written from release 1.2.1's
+databases yet, so 1.1's views describe neither its netlist nor its timing.
 
 .. list-table::
    :header-rows: 1

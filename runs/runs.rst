@@ -450,3 +450,23 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router)
      - 10,305
      - release_1_2_first.rst
+   * - release 1.2.1, first build: ``make signoff`` of 6bd564b (tracker mend), stopped in its parts
+     - 6bd564b
+     - sign-off of the frozen block; FAIL on slack (hold in shift at FF, rst_n into its synchronizer's first stage)
+     - +10.9 (SS, flow)
+     - 0
+     - -4.3 (FF, shift, sign-off)
+     - 0
+     - 0 (router)
+     - 10,378
+     - release_1_2_1.rst
+   * - release 1.2.1: ``make signoff`` of 7fe1c51 (sync stage) in the first build's folder
+     - 7fe1c51
+     - sign-off of both; frozen SIGNOFF PASS, ECO SIGNOFF PASS (setup +32.0 ps at SS, hold +5.2 ps at FF)
+     - +10.9 (SS, sign-off)
+     - 0
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0 at the default draw
+     - 10,378
+     - release_1_2_1.rst

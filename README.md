@@ -12,16 +12,18 @@ page, and per-page counters report hot pages over AXI4-Lite. The block is
 
 ## Targets and results
 
-Release 1.1 is the layout built from commit 4df22bd; its RTL is frozen at
-af3a636, as for 1.0 (commit 8db452e) and 1.0.1 (88d25c5). 1.1 recovers hold
-buffers at their cause: the scan chains are reordered on the clock tree, the
-fix stage on the routed database gains a clock round and a slew round, and
-the floorplan, pins and power grid are those of 1.0 (`make layout-compare`).
-The figures below are from one `make signoff` of 4df22bd from a clean
-checkout in an empty build folder with an empty HOME, which took 2 h 46 min
-and gave SIGNOFF PASS for the frozen block and for its kit-update ECO, with
-every own check passing (runs/release_1_1.rst). The release runs at the
-release bars are given under "What is closed and what is open".
+Release 1.2.1 is the layout built from commit 7fe1c51. Its RTL is release
+1.2's revision with one mend in the migration tracker (6bd564b): a
+committing slot stays busy until the copy-engine port presents its commit
+done (review row DR-41). The flow is 1.2's with one more stage, `sync`, which
+buffers the reset pins' paths into their synchronizers to 10 ps of hold in
+shift on the routed database. The floorplan, pins and power grid are those
+of 1.0 (`make layout-compare`). The figures below are from `make signoff`
+of 7fe1c51 in the build folder of a clean checkout of 6bd564b, whose first
+`make signoff` had run from an empty build folder with an empty HOME: the
+stages to `fix` are that run's, and `sync`, `final` and every part ran again
+(runs/release_1_2_1.rst). That run took 1 h 48 min and gave SIGNOFF PASS for the frozen block (29 checks) and for its kit-update ECO (30 checks), with every own check passing.
+The commits after 7fe1c51 change documents and run records only.
 
 Everything through an SRAM rests on the typical-only SRAM views, so those
 figures, power and IR drop are estimates. The block is one flat level, so
@@ -32,83 +34,41 @@ command's reports, extracted, one corner a session.
 |---|---|---|---|---|
 | Throughput on hits to different banks | 2 requests a cycle | 2.0 | 2.0 (same RTL) | bench, `+test=workload`, in both sign-off runs |
 | Hit latency without contention | at most 8 cycles | 7 | 7 | bench, `+test=workload` |
-| Coverage | 90% of lines and branches | 99.867% of lines, 99.402% of branches | same | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 caught at every draw; survivors get better tests | default draw 29 of 30 and 19 of 20; draws 5, 11 and 23: 27 and 17, 29 and 18, 29 and 18; draws 532 and 638, picked once the tests were final: 25 and 16 (FAIL) and 27 and 17, then 27 and 17 and 27 and 18 after four more tests; every survivor left has its reason (runs/mutant_draws.rst) | same | signoff mutants |
-| Setup, func, core clock 1.111 ns | 0 or more at SS, TT and FF; 40 ps aimed for at freeze | +25.0 ps at SS (`u_bank0.g_counter[0].u_counter.fetch_address[2]` to `u_bank0.u_install_queue.places[0][58]`), +165.5 at TT, +227.9 at FF; the 40 ps aim is not reached | +14.7 ps at SS (`u_tracker.g_mapping[2].bank` to `update[35]`), +165.7 at TT, +229.4 at FF (updated kit) | signoff slack |
-| Setup, shift | 0 or more | +4,798.1 ps at SS, +4,847.4 at TT, +4,875.8 at FF | +4,795.4, +4,845.4, +4,873.8 | signoff slack |
-| Hold, func and shift | no violation | +16.6 ps at SS, +10.5 at TT, +0.1 at FF (`l2_wr_addr[33]`) | +17.8, +11.5, +2.6 | signoff slack |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode; data slew at FF 0.247 ns against 0.32 | pass; 0.254 ns at FF | signoff electrical |
-| Clock pin slew | at most 60 ps | 45.5 ps at TT | 48.1 ps at TT | signoff clocks |
-| Standard cells | about 50,000 | 62,290 at synthesis; 65,600 placed (2,611 hold buffers) | 65,610 (10 added, 1 swapped to another threshold voltage) | signoff size and placement |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.43% of branches | same | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught at every draw; survivors get better tests | default draw 29 of 30 and 19 of 20, with 1.2's two survivors; draws 5, 11, 23, 532 and 638 were judged at 1.2 and not again (runs/mutant_draws.rst) | same | signoff mutants |
+| Setup, func, core clock 1.111 ns | 0 or more at SS, TT and FF; 40 ps aimed for at freeze | +10.9 ps at SS (`u_bank0.u_replay.held[7]` to `u_bank0.g_way[0].u_sram.u_macro/addr_in[3]`), +169.9 at TT, +242.2 at FF; the 40 ps aim is not reached | +32.0 ps at SS (`u_fill.response_id[0]` to the enable of `u_fill.g_install[0].g_entry[7].u_gate.u_icg`), +177.9 at TT, +240.1 at FF (updated kit) | signoff slack |
+| Setup, shift | 0 or more | +4,763.7 ps at SS, +4,832.0 at TT, +4,870.1 at FF | +4,759.2, +4,828.7, +4,867.6 | signoff slack |
+| Hold, func and shift | no violation | +18.0 ps at SS, +10.3 at TT, +3.8 at FF (`u_bank0.g_counter[0].u_counter.writeback_data[53]` to its SRAM) | +19.5, +10.3, +5.2 | signoff slack |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode; data slew at FF 0.249 ns against 0.32 | pass; 0.249 ns at FF | signoff electrical |
+| Clock pin slew | at most 60 ps | 48.4 ps at TT | 51.3 ps at TT | signoff clocks |
+| Standard cells | about 50,000 | 61,775 at synthesis; 65,791 placed, 608 of them spare cells (2,476 hold buffers) | 65,812 placed (21 added, 1 resized, 53 swapped to another threshold voltage, 1 moved) | signoff size and placement, `make hold-buffers` |
 | Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 58.6% after routing | 58.6% | floorplan stage, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check) | signoff goals, frozen |
-| Routing | no overflow, no marker | detailed route 0 markers (53 min 50 s at 12 threads); fix stage 0 router markers and 0 rule-check items after two passes | 0 router markers, 0 rule-check items | signoff routing, runs/release_1_1.rst |
-| DRC, LVS | pass | pass; the drc check runs the deck on a sample of the die's 10 um windows, 65 of 324 at each draw, 106 distinct over the default draw and seed 7 | pass, on the same samples | signoff drc, lvs |
-| Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD, 1.52% VSS | signoff ir |
+| Routing | no overflow, no marker | detailed route 0 markers (1 h 6 min at 12 threads); 0 rule-check items after five passes of the fix stage and two of the sync stage | 0 router markers, 0 rule-check items | signoff routing, runs/release_1_2_1.rst |
+| DRC, LVS | pass | pass; the drc check judges 65 of the die's 324 windows at each draw (signoff/pending, `drc_windows`) | pass, on the same sample | signoff drc, lvs |
+| Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | signoff ir |
 | Equivalence of the final netlist with the RTL | pass | pass | pass | signoff rtl |
 | Gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | pass | both sign-off runs |
-| Kit-update bans | no banned instance, SRAMs as frozen, SLVT at most 28% | 0 banned instances | 0 banned instances; 12 SRAMs at their frozen place and orientation; SLVT 6.1% | `make check-eco`, signoff frozen |
+| Kit-update bans | no banned instance, SRAMs as frozen, SLVT at most 28% | 0 banned instances | 0 banned instances; 12 SRAMs at their frozen place and orientation; SLVT 9.2% | `make check-eco`, signoff frozen |
 | Pins, pin order, outline, SRAM places, power grid | as 1.0 | equal to 1.0's | 0 changes against the frozen block | `make layout-compare`, signoff frozen |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks, signoff/pending empty | SIGNOFF PASS, 30 checks | runs/release_1_1.rst |
-| Own checks | pass, and reject their bad inputs | all pass in `make signoff`, each bad-input case rejected | ECO check 15 of 15, its case rejected | runs/release_1_1.rst |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | runs/release_1_2_1.rst |
+| Own checks | pass, and reject their bad inputs | all pass in `make signoff`, each bad-input case rejected | ECO check 16 of 16, its case rejected | runs/release_1_2_1.rst |
 
-### Release 1.2 (c976fb6): both configurations pass sign-off, not from one `make signoff`
+### Releases side by side
 
-One `make signoff` of c976fb6 from a clean checkout (runs/release_1_2.rst)
-gave SIGNOFF PASS for the frozen block (29 checks) with every own check
-passing, and failed its ECO part when the disk filled during the ECO's
-last timing session. The ECO was resumed in the same build folder; by the
-flow's own timing it has setup +11.2 / +174.3 / +246.2 ps and hold +17.8 /
-+9.3 / +5.1 ps at SS / TT / FF, no banned cell and 5.2% SLVT, and its sign-off run,
-made by hand after the resume, gave SIGNOFF PASS amiens_rmu_eco (30 checks), setup +11.2 / +174.3 / +246.2 ps and hold +17.8 / +9.3 / +5.1 ps at SS / TT / FF, power 101.8 mW, cell area 10,306.9 um2. No `--record` or `--release`
-run of 1.2 has been made.
-
-| Figure | 1.1 (4df22bd) | 1.2 (c976fb6) |
-|---|---|---|
-| Cells and flops at synthesis | 62,290 and 14,203 | 60,978 and 14,070 |
-| Standard cells placed, frozen | 65,600 | 64,897 (640 spares in 40 islands) |
-| Standard-cell area, frozen | 10,386.1 um2 | 10,302.9 um2 |
-| Leakage and total power, frozen | 1.652 and 101.9 mW | 1.642 and 101.6 mW |
-| Setup, func, SS / TT / FF, frozen (ps) | +25.0 / +165.5 / +227.9 | +18.9 / +164.3 / +239.1 |
-| Hold, func and shift, SS / TT / FF, frozen (ps) | +16.6 / +10.5 / +0.1 | +16.0 / +9.8 / +4.1 |
-| Setup at SS, ECO (ps) | +14.7 (sign-off) | +11.2 (flow's timing; sign-off not finished) |
-| Hold at FF, ECO (ps) | +2.6 (sign-off) | +5.1 (flow's timing) |
-| Hold buffers, final database by class trace | 2,611 | 2,313 |
-| Detailed routing at 12 threads | 53 min 50 s | 1 h 1 min 49 s (machine shared) |
-| `make signoff` | 2 h 46 min, SIGNOFF PASS both | flow 2 h 28 min; frozen PASS; ECO part failed on a full disk |
-| drc windows judged, frozen | 106 of 324 | 237 of 324 (default draw and nine seeds, all PASS) |
-
-Setup at SS misses 1.1's figures in both configurations after three
-attempts on the frozen block and two on the ECO (signoff/pending,
-`setup_aim`). The drc check draws windows by weight, and 53 windows were
-never drawn over 69 seeds (signoff/pending, `drc_windows`).
-
-### Release 1.2, first build
-
-Release 1.2 revises the RTL to remove logic that serves no function
-(runs/rtl_revision_1_2.rst, review rows DR-32 to DR-40), adds 640 spare
-cells in 40 islands for metal-only changes (doc/plan.rst, Spare cells), and
-makes the repair rounds read the port budgets as sign-off does
-(runs/hold_margin_1_2.rst). It is not signed off yet. Its first build, one
-`make signoff` of cd8cd1a from a clean checkout, passed 28 of the sign-off
-command's 29 checks on the frozen block; the record failed on the
-synthesized cell count against 1.1's record, and the floorplan check on a
-starting utilization below its old floor, which the smaller netlist on the
-frozen die gives (runs/release_1_2_first.rst). The figures of the frozen
-block, from that run:
-
-| Figure | 1.1 (4df22bd) | 1.2 first build (cd8cd1a) |
-|---|---|---|
-| Cells and flops at synthesis | 62,290 and 14,203 | 60,978 and 14,070 |
-| Spare cells | none | 640 in 40 islands, 80 of them flops on the chains |
-| Hold buffers by the repair logs | 2,559 + 35 | 2,236 + 71 |
-| Setup, func, SS / TT / FF | +25.0 / +165.5 / +227.9 ps | +18.9 / +164.3 / +239.1 ps |
-| Hold, func and shift, SS / TT / FF | +16.6 / +10.5 / +0.1 ps | +16.0 / +9.8 / +4.1 ps |
-| Cell area | 10,386.1 um2 | 10,303 um2 |
-| Total power at the workload's activity | 101.9 mW | 101.6 mW |
-| Detailed routing at 12 threads | 53 min 50 s | 56 min 52 s (machine shared) |
-| ECO: setup at SS, hold at FF | +14.7 ps, +2.6 ps | -6.1 ps (FAIL, 3 endpoints), +5.1 ps |
-| `make signoff` | 2 h 46 min, SIGNOFF PASS both | 3 h 25 min (machine shared), FAIL (record and the frozen setup aim, ECO setup) |
+| Figure | 1.1 (4df22bd) | 1.2 (c976fb6) | 1.2.1 (7fe1c51) |
+|---|---|---|---|
+| Cells and flops at synthesis | 62,290 and 14,203 | 60,978 and 14,070 | 61,775 and 14,089 |
+| Spare cells | none | 640 in 40 islands | 608 in 38 islands |
+| Standard-cell area, frozen | 10,386.1 um2 | 10,302.9 um2 | 10,377.9 um2 |
+| Leakage and total power, frozen | 1.652 and 101.9 mW | 1.642 and 101.6 mW | 1.675 and 101.6 mW |
+| Setup, func, SS / TT / FF, frozen (ps) | +25.0 / +165.5 / +227.9 | +18.9 / +164.3 / +239.1 | +10.9 / +169.9 / +242.2 |
+| Hold, func and shift, SS / TT / FF, frozen (ps) | +16.6 / +10.5 / +0.1 | +16.0 / +9.8 / +4.1 | +18.0 / +10.3 / +3.8 |
+| Setup, func, SS / TT / FF, ECO (ps) | +14.7 / +165.7 / +229.4 | +11.2 / +174.3 / +246.2 | +32.0 / +177.9 / +240.1 |
+| Hold, SS / TT / FF, ECO (ps) | +17.8 / +11.5 / +2.6 | +17.8 / +9.3 / +5.1 | +19.5 / +10.3 / +5.2 |
+| Hold buffers, final database by class trace | 2,611 | 2,313 | 2,476 |
+| Detailed routing at 12 threads | 53 min 50 s | 1 h 1 min 49 s | 1 h 6 min 2 s |
+| `make signoff` | 2 h 46 min, SIGNOFF PASS both | flow 2 h 28 min, frozen PASS; ECO part failed on a full disk, its sign-off PASS after a resume | first run 3 h 1 min to the GDS (one check missed); second run 1 h 48 min (sync, final and every part), SIGNOFF PASS both |
 
 ### Release 1.0 and release 1.1
 
@@ -134,22 +94,31 @@ block, from that run:
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the review
-table (doc/design_review.rst), the two Murphi models (`make model`), the RTL
-(frozen), the self-checking testbench with its reference model, coverage and
-mutants, the constraints for both modes, and our own stages from synthesis to
-the GDS. Release 1.1's frozen block and its kit-update ECO are signed off
-from one `make signoff` of one commit's files in an empty build folder
-(figures above). The hand-off views of both are written by `make handoff`
-(doc/integration.rst, which says what changed for the chip at 1.1: nothing
-at the pins, the outline or the grid; new netlists, scan order, SPEF and
-timing views).
+table (doc/design_review.rst), the two Murphi models (`make model`), the RTL,
+the self-checking testbench with its reference model, coverage and mutants,
+the constraints for both modes, and our own stages from synthesis to the GDS.
+Release 1.2.1's frozen block and its kit-update ECO give SIGNOFF PASS (29 and 30 checks)
+in `make signoff` of 7fe1c51, with every own check passing (figures above,
+runs/release_1_2_1.rst). Release 1.2.1 mends the migration tracker, which
+freed a committing slot when it handed its commit done to the copy-engine
+port rather than when the port presented it, so that a commit done waiting
+behind other responses let requests to the page reach the old frame (review
+row DR-41; `make commit-hold-test`, and the model runs
+`migration_no_commit_hold` and `migration_no_commit_hold_post`).
+doc/integration.rst says what changes for the chip.
 
-Release runs of the same build folder, after a `--record` run of each
-configuration: `signoff run signoff/amiens_rmu.toml -D flow=build/flow
---release` and `signoff run signoff/amiens_rmu_eco.toml -D frozen=build/flow
--D eco=build/eco --release`, SIGNOFF PASS both (29 and 30 checks,
-runs/release_1_1.rst). CI (`.ci/run` with an empty HOME on a clean clone)
-passed in 24 min 7 s at 262668e, beside the record runs, and in 16 min 8 s at a6fa97b on an otherwise idle machine.
+Open: setup at SS is +10.9 ps in the frozen block and +32.0 ps in
+the ECO, short of the 40 ps aim, and the frozen block is short of 1.1's
++25.0 ps (signoff/pending, `setup_aim`). The drc check judges 65 of the
+324 windows at each draw and draws windows over the SRAMs seldom or never;
+on 1.2.1's GDS only the default draws ran, and `make window-rule-check`
+judges the 89 windows without a logic cell with the router's own rule
+checker (0 items) (signoff/pending, `drc_windows`). 1.2.1 was not built by
+one `make signoff` from an empty build folder: the stages up to `fix` come
+from the first run of 6bd564b in the same folder, whose inputs they share.
+No `--record` or `--release` run of 1.2.1 was made, the hand-off views were
+not written from its databases, and the mutant draws other than the default
+were not run on its RTL.
 
 Release 1.1 answers the hold buffers of 1.0: 5,080 endpoints at FF sat
 below the tree stage's hold aim, most of them scan inputs fed across clock
@@ -180,32 +149,6 @@ became rounds of one corner that route nothing, followed by a routing
 session in passes with the router's own rule check after each
 (runs/closure_route.rst, DR-25 to DR-27, flow/fix_session.sh). The same
 scripts serve the kit-update ECO.
-
-Open: setup at SS is +25.0 ps in the frozen block and +14.7 ps in the
-ECO, short of the 40 ps aimed for at freeze. Hold at FF is +0.1 ps in the
-frozen block (+2.6 ps in the ECO) on paths from the `l2_wr_*` and `l2_rd_*`
-inputs to their skid registers: it meets the specification, but the repair
-rounds aim at 5 ps with their own extraction and sign-off reads those input
-paths about 5 ps tighter, so the margin is thin (1.0: +3.4 ps). The drc
-check judges a sample of the die's windows: 106 of 324 distinct windows over
-the default draw and seed 7 in each configuration, the other 218 not run.
-The slew round splits a net once, at its median distance, and found two
-nets in this build; it is not a general buffering of long nets.
-
-Open for release 1.2: setup at SS in its first build is +18.9 ps in the
-frozen block, worse than 1.1's +25.0 ps, on bank 1's replay request
-enable, and -6.1 ps in the kit-update ECO, on the enables of the tracker's
-mapping clock gates (3 endpoints), both left by setup rounds that aim at
-only 10 ps; the record must be written
-from a 1.2 build before a release build is judged; the kit-update ECO of
-1.2, the release runs, the hand-off, the layout comparison and the drc
-draws over every window are not yet done. The drc check draws its windows
-by the cells in them, so the 90 windows that hold only SRAMs and the wires
-above them are never drawn at any seed; `make window-rule-check` judges
-those with the router's own rule checker (0 items in the 90 such windows of
-1.1's final database and the 91 of 1.2's first build, whose layout also
-equals 1.0's by `make layout-compare`).
-
 
 Known weaknesses: mutants that no port test can catch survive at every
 draw. Among them are bit 4 of the hot-page queue's head pointer (the head is
