@@ -42,7 +42,7 @@ command's reports, extracted, one corner a session.
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner and mode; data slew at FF 0.249 ns against 0.32 | pass; 0.249 ns at FF | signoff electrical |
 | Clock pin slew | at most 60 ps | 48.4 ps at TT | 51.3 ps at TT | signoff clocks |
 | Standard cells | about 50,000 | 61,775 at synthesis; 65,791 placed, 608 of them spare cells (2,476 hold buffers) | 65,812 placed (21 added, 1 resized, 53 swapped to another threshold voltage, 1 moved) | signoff size and placement, `make hold-buffers` |
-| Starting utilization | 53% | 52.90% (die 354.186 x 88.560 um, fixed), 58.6% after routing | 58.6% | floorplan stage, signoff figures |
+| Starting utilization | 53% | 52.61% at placement by `make check-floorplan` (die 354.186 x 88.560 um, fixed), 58.6% after routing | 58.6% | `make check-floorplan`, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check) | signoff goals, frozen |
 | Routing | no overflow, no marker | detailed route 0 markers (1 h 6 min at 12 threads); 0 rule-check items after five passes of the fix stage and two of the sync stage | 0 router markers, 0 rule-check items | signoff routing, runs/release_1_2_1.rst |
 | DRC, LVS | pass | pass; the drc check judges 65 of the die's 324 windows at each draw (signoff/pending, `drc_windows`) | pass, on the same sample | signoff drc, lvs |
