@@ -509,11 +509,11 @@ The fill responder must answer every fill request once, in any order and after
 any delay. The response carries the request's id and page, and the device and
 frame that hold the page. Two more rules concern migrations and resets:
 
-* Every fill sent after commit done is presented is answered with the new
-  mapping, so the copy engine gives the responder the new mapping of a page
-  no later than it takes the commit done. A fill answered with the old mapping
-  while the slot is busy does no harm, because its install takes the slot's
-  new mapping, and no fill for the page is sent while the slot is busy.
+* The copy engine gives the responder the new mapping of a page before it
+  sends the commit, so every fill sent after commit done is presented is
+  answered with the new mapping. A fill answered with the old mapping while
+  the slot is busy does no harm, because its install takes the slot's new
+  mapping.
 * After a core reset, the responder sends no response to a request from
   before the reset once software has written ``L2_RESUME``. It is reset with
   the core, or it drops the requests it holds from before the reset, before
