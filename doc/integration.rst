@@ -418,11 +418,12 @@ Hand-off views
 ``build/handoff/eco/``, with ``make handoff-frozen`` and ``make handoff-eco``
 for one of them. Each is read from a finished database and never starts a
 flow stage. ``HANDOFF_ECO_DIR`` names the ECO's folder (``ECO_DIR``, or ``build/eco``). None of the views is kept in the repository.
-``make handoff`` wrote every view below for both, from the signed-off
-frozen database of release 1.1 and its signed-off ECO
+``make handoff`` wrote every view below for both from release 1.2.1's
+signed-off frozen database and its signed-off ECO, the layout of 7fe1c51
 (database, GDS, LEF, both netlists, the pin order, Liberty and SPEF at SS, TT
-and FF, and the SDC of both modes). They have not been written from release 1.2.1's
-databases yet, so 1.1's views describe neither its netlist nor its timing.
+and FF, and the SDC of both modes). The pin files of the two are equal to
+each other and to 1.0's, and their LEF abstracts are equal. Views written
+before 1.2.1 describe neither its netlist nor its timing.
 
 .. list-table::
    :header-rows: 1

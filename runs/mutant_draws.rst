@@ -579,3 +579,83 @@ draw moved with the added runs: its 109 is now a mutant of bank 1's pending
 counter query, which the locked ``workload`` run catches, so the
 ``axil_irq`` mutant is judged by the hand-made run above only. Every
 survivor left is one answered above.
+
+Every draw judged again on the 1.2.1 RTL
+----------------------------------------
+
+Release 1.2.1 changes the migration tracker (6bd564b) and adds the commit
+hold bench as a third project test. The six draws were judged on its RTL and
+tests (c654d91, whose RTL is 6bd564b's), each draw one run at three cores
+with its own output folder, three or two side by side::
+
+    signoff run signoff/amiens_rmu.toml --only mutants --seed N -j 3
+
+The default draw is the one in the frozen run of the release build
+(runs/release_1_2_1.rst).
+
+.. list-table:: Mutants caught on the 1.2.1 RTL, locked bench and extra benches, over all modules (bar 26 of 30) and in control logic (bar 14 of 20)
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+     - Minutes
+   * - default
+     - 29
+     - 19
+     - 29; 94
+     - in the frozen run
+   * - 5
+     - 27
+     - 17
+     - 9, 11, 14; 92, 104, 105
+     - 7
+   * - 11
+     - 30
+     - 19
+     - none; 104
+     - 8
+   * - 23
+     - 29
+     - 19
+     - 30; 98
+     - 8
+   * - 532
+     - 28
+     - 18
+     - 9, 20; 95, 108
+     - 8
+   * - 638
+     - 28
+     - 20
+     - 14, 21
+     - 8
+
+All six pass both bars. Mutants are numbered by the text of the whole RTL,
+so the tracker's change moved some of them. Every survivor but one is a
+mutant answered above: draw 23's 30 is the fill request priority (29 at
+1.2), and draw 638's 21 is the reset value of bank 1's counter write-back
+address (22 at 1.2). The new one is draw 11's control mutant 104:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Draw
+     - Mutant
+     - Answer
+   * - 11, 104
+     - ``fetch_valid`` of bank 0's read counter set in every cycle after
+       reset (``issue_valid`` stuck at 1 in its logic)
+     - Stays. It makes the counter's Read-stage clock gate load the word
+       registers in every cycle and sets ``word_valid`` in every cycle. A
+       counter's word is used only at a Steer edge with an increment or a
+       clear, and only an operation whose counter read was issued two
+       edges earlier gives one: an increment needs a request sent at Steer,
+       which comes from the replay buffer or the queue, and a clear needs an
+       install, and both read the counter at Issue. So the extra loads fall
+       in cycles whose word nothing uses, as with draw 532's reset term of
+       the same gate at 1.2. With ``fetch_valid`` set in every cycle in all
+       four counters in a scratch copy of the RTL, all twelve locked runs
+       and the three project tests passed.

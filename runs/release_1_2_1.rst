@@ -222,14 +222,35 @@ Figures against 1.2
      - 1 h 1 min 49 s
      - 1 h 6 min 2 s
 
+After the release build
+-----------------------
+
+``make handoff`` (c654d91, 6 jobs of two threads, 4 min 24 s) wrote every
+view of the frozen block and of its ECO from the release build's databases.
+The GDS in the frozen folder is the release build's ``6_final.gds`` byte for
+byte. The pin files of both equal 1.0's reference (700 pins) and each
+other, and the two LEF abstracts are equal (354.186 x 88.560 um). Each
+timing model was written in a session of its own, and the fast models'
+clock-to-output stays below the slow ones' (the first value of each of the
+models' 305 rising delay tables, at the smallest load)::
+
+    frozen SS  361.8 to 676.2 ps     ECO SS  369.5 to 696.8 ps
+    frozen TT  276.3 to 487.6 ps     ECO TT  282.1 to 502.3 ps
+    frozen FF  226.8 to 381.6 ps     ECO FF  231.5 to 393.2 ps
+
+The six mutant draws of runs/mutant_draws.rst were judged on the 1.2.1 RTL.
+All pass both bars. One survivor is new, draw 11's control mutant 104
+(``fetch_valid`` of bank 0's read counter set in every cycle), which
+changes only the loads of word registers that nothing reads, and all
+fifteen bench runs pass with it made by hand (runs/mutant_draws.rst).
+
 Not done for 1.2.1
 ------------------
 
 No single ``make signoff`` from an empty build folder at 7fe1c51: the
 stages up to ``fix`` are the first build's, made from 6bd564b in the same
 folder with the same inputs. No ``--record`` or ``--release`` run, no drc
-draws beyond the default one in each sign-off run, no hand-off views, and
-no mutant draws other than the default. The frozen block's setup at SS
+draws beyond the default one in each sign-off run. The frozen block's setup at SS
 (+10.9 ps) stays short of the 40 ps aim and of 1.1's +25.0 ps
 (signoff/pending, ``setup_aim``); its worst path runs from bank 0's replay
 register into a way SRAM's address, and no attempt was made on it here. The

@@ -116,9 +116,10 @@ judges the 89 windows without a logic cell with the router's own rule
 checker (0 items) (signoff/pending, `drc_windows`). 1.2.1 was not built by
 one `make signoff` from an empty build folder: the stages up to `fix` come
 from the first run of 6bd564b in the same folder, whose inputs they share.
-No `--record` or `--release` run of 1.2.1 was made, the hand-off views were
-not written from its databases, and the mutant draws other than the default
-were not run on its RTL.
+No `--record` or `--release` run of 1.2.1 was made. `make handoff` wrote
+the hand-off views from its signed-off databases, and all six mutant draws
+pass on its RTL with one new survivor, which changes only register loads
+that nothing reads (runs/release_1_2_1.rst, runs/mutant_draws.rst).
 
 Release 1.1 answers the hold buffers of 1.0: 5,080 endpoints at FF sat
 below the tree stage's hold aim, most of them scan inputs fed across clock
