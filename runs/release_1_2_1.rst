@@ -222,6 +222,46 @@ Figures against 1.2
      - 1 h 1 min 49 s
      - 1 h 6 min 2 s
 
+Release build from an empty folder
+----------------------------------
+
+``make signoff`` of 7fe1c51 in a new clone with an empty build folder and
+an empty HOME, started 03:38, with drc draws and mutant draws beside it on
+the same machine::
+
+    flow             03:38:48 07:07:33  3:28:45  pass
+    frozen-run       07:07:33 07:52:01  0:44:28  pass
+    four-state ... check-eco-case (the 14 own checks and cases)
+                     07:07:33 07:33:42           pass
+    eco              07:07:33 08:04:22  0:56:49  pass
+    eco-run          08:04:22 08:20:40  0:16:18  pass
+    check-eco        08:04:22 08:04:27  0:00:05  pass
+
+It rebuilt the release build's databases byte for byte: the synthesis
+netlist and the floorplan, power-grid, scan, tree, route, fix, sync and
+final databases of the frozen block, and the ECO's final database. The
+placement database alone differs from the release build's copy, while the
+scan database made from it is equal; the difference was not traced.
+Both GDS files differ from the release build's only in the date fields of
+their library and structure records. Both sign-off runs gave SIGNOFF PASS
+(29 and 30 checks), and their 97 and 102 figures equal the release build's
+but for the RTL simulation time (15.0 s and 10.7 s against 15.6 s). The
+command exited 0 after 4 h 41 min 53 s (part table, verdicts and hashes in
+runs/excerpts/release_1_2_1_empty_folder.txt). So the figures of this record and
+of the README are those of one ``make signoff`` from an empty folder.
+
+drc draws
+---------
+
+Each ``signoff run ... --only drc --seed S``, judged in full, all PASS with
+no judged marker. On the frozen GDS, with the default draw of the frozen
+run, seeds 1, 4, 21, 36, 23, 15, 16, 20 and 17 at three cores (15 to 17
+minutes each) judged 239 distinct windows of 324 by scripts/drc_windows.py
+(1.2: 237). On the ECO's GDS, seeds 1, 4, 21 and 36 at two cores judged
+179 windows. No draw reaches every window, and ``make window-rule-check``
+judges the 89 windows without a logic cell (0 items in the release build;
+signoff/pending, ``drc_windows``).
+
 After the release build
 -----------------------
 
@@ -247,10 +287,8 @@ fifteen bench runs pass with it made by hand (runs/mutant_draws.rst).
 Not done for 1.2.1
 ------------------
 
-No single ``make signoff`` from an empty build folder at 7fe1c51: the
-stages up to ``fix`` are the first build's, made from 6bd564b in the same
-folder with the same inputs. No ``--record`` or ``--release`` run, no drc
-draws beyond the default one in each sign-off run. The frozen block's setup at SS
+No ``--record`` or ``--release`` run, and no drc draws on the ECO's GDS
+beyond seeds 1, 4, 21 and 36. The frozen block's setup at SS
 (+10.9 ps) stays short of the 40 ps aim and of 1.1's +25.0 ps
 (signoff/pending, ``setup_aim``); its worst path runs from bank 0's replay
 register into a way SRAM's address, and no attempt was made on it here. The

@@ -470,3 +470,13 @@ router's markers and then those of the kit's deck in the sign-off drc check.
      - 0 (router); deck 0 at the default draw
      - 10,378
      - release_1_2_1.rst
+   * - release 1.2.1: ``make signoff`` of 7fe1c51 from an empty build folder, empty HOME
+     - 7fe1c51
+     - sign-off of both; frozen SIGNOFF PASS, ECO SIGNOFF PASS; final databases equal to the run above
+     - +10.9 (SS, sign-off)
+     - 0
+     - +3.8 (FF, sign-off)
+     - 0
+     - 0 (router); deck 0 at the default draw and nine more
+     - 10,378
+     - release_1_2_1.rst

@@ -19,10 +19,10 @@ done (review row DR-41). The flow is 1.2's with one more stage, `sync`, which
 buffers the reset pins' paths into their synchronizers to 10 ps of hold in
 shift on the routed database. The floorplan, pins and power grid are those
 of 1.0 (`make layout-compare`). The figures below are from `make signoff`
-of 7fe1c51 in the build folder of a clean checkout of 6bd564b, whose first
-`make signoff` had run from an empty build folder with an empty HOME: the
-stages to `fix` are that run's, and `sync`, `final` and every part ran again
-(runs/release_1_2_1.rst). That run took 1 h 48 min and gave SIGNOFF PASS for the frozen block (29 checks) and for its kit-update ECO (30 checks), with every own check passing.
+of 7fe1c51 from an empty build folder with an empty HOME, which took 4 h 42
+min and gave SIGNOFF PASS for the frozen block (29 checks) and for its
+kit-update ECO (30 checks), with every own check passing. It rebuilt the
+final databases of the first release build byte for byte (runs/release_1_2_1.rst).
 The commits after 7fe1c51 change documents and run records only.
 
 Everything through an SRAM rests on the typical-only SRAM views, so those
@@ -35,7 +35,7 @@ command's reports, extracted, one corner a session.
 | Throughput on hits to different banks | 2 requests a cycle | 2.0 | 2.0 (same RTL) | bench, `+test=workload`, in both sign-off runs |
 | Hit latency without contention | at most 8 cycles | 7 | 7 | bench, `+test=workload` |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.43% of branches | same | signoff coverage |
-| Mutants | 26 of 30 and 14 of 20 caught at every draw; survivors get better tests | default draw 29 of 30 and 19 of 20, with 1.2's two survivors; draws 5, 11, 23, 532 and 638 were judged at 1.2 and not again (runs/mutant_draws.rst) | same | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 caught at every draw; survivors get better tests | default draw 29 of 30 and 19 of 20, with 1.2's two survivors; draws 5, 11, 23, 532 and 638 pass, with one new survivor that changes only loads of registers nothing reads (runs/mutant_draws.rst) | same | signoff mutants |
 | Setup, func, core clock 1.111 ns | 0 or more at SS, TT and FF; 40 ps aimed for at freeze | +10.9 ps at SS (`u_bank0.u_replay.held[7]` to `u_bank0.g_way[0].u_sram.u_macro/addr_in[3]`), +169.9 at TT, +242.2 at FF; the 40 ps aim is not reached | +32.0 ps at SS (`u_fill.response_id[0]` to the enable of `u_fill.g_install[0].g_entry[7].u_gate.u_icg`), +177.9 at TT, +240.1 at FF (updated kit) | signoff slack |
 | Setup, shift | 0 or more | +4,763.7 ps at SS, +4,832.0 at TT, +4,870.1 at FF | +4,759.2, +4,828.7, +4,867.6 | signoff slack |
 | Hold, func and shift | no violation | +18.0 ps at SS, +10.3 at TT, +3.8 at FF (`u_bank0.g_counter[0].u_counter.writeback_data[53]` to its SRAM) | +19.5, +10.3, +5.2 | signoff slack |
@@ -45,7 +45,7 @@ command's reports, extracted, one corner a session.
 | Starting utilization | 53% | 52.61% at placement by `make check-floorplan` (die 354.186 x 88.560 um, fixed), 58.6% after routing | 58.6% | `make check-floorplan`, signoff figures |
 | Die aspect ratio and area | 4:1, 31,210 to 31,525 um2 | 3.999:1, 31,367 um2 | same outline (frozen check) | signoff goals, frozen |
 | Routing | no overflow, no marker | detailed route 0 markers (1 h 6 min at 12 threads); 0 rule-check items after five passes of the fix stage and two of the sync stage | 0 router markers, 0 rule-check items | signoff routing, runs/release_1_2_1.rst |
-| DRC, LVS | pass | pass; the drc check judges 65 of the die's 324 windows at each draw (signoff/pending, `drc_windows`) | pass, on the same sample | signoff drc, lvs |
+| DRC, LVS | pass | pass; the drc check judges 65 of the die's 324 windows at each draw, and ten draws judged 239 windows with no marker (signoff/pending, `drc_windows`) | pass, on the same sample | signoff drc, lvs |
 | Static IR drop | 3% per rail | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | 1.66% VDD (11.6 mV), 1.52% VSS (10.6 mV) | signoff ir |
 | Equivalence of the final netlist with the RTL | pass | pass | pass | signoff rtl |
 | Gate simulation, crossings, structure, placement, macros, grid, power, clocks, constraints | pass | pass | pass | both sign-off runs |
@@ -68,7 +68,7 @@ command's reports, extracted, one corner a session.
 | Hold, SS / TT / FF, ECO (ps) | +17.8 / +11.5 / +2.6 | +17.8 / +9.3 / +5.1 | +19.5 / +10.3 / +5.2 |
 | Hold buffers, final database by class trace | 2,611 | 2,313 | 2,476 |
 | Detailed routing at 12 threads | 53 min 50 s | 1 h 1 min 49 s | 1 h 6 min 2 s |
-| `make signoff` | 2 h 46 min, SIGNOFF PASS both | flow 2 h 28 min, frozen PASS; ECO part failed on a full disk, its sign-off PASS after a resume | first run 3 h 1 min to the GDS (one check missed); second run 1 h 48 min (sync, final and every part), SIGNOFF PASS both |
+| `make signoff` | 2 h 46 min, SIGNOFF PASS both | flow 2 h 28 min, frozen PASS; ECO part failed on a full disk, its sign-off PASS after a resume | first run 3 h 1 min to the GDS (one check missed); second run 1 h 48 min (sync, final and every part), SIGNOFF PASS both; from an empty folder 4 h 42 min, SIGNOFF PASS both |
 
 ### Release 1.0 and release 1.1
 
@@ -110,12 +110,10 @@ doc/integration.rst says what changes for the chip.
 Open: setup at SS is +10.9 ps in the frozen block and +32.0 ps in
 the ECO, short of the 40 ps aim, and the frozen block is short of 1.1's
 +25.0 ps (signoff/pending, `setup_aim`). The drc check judges 65 of the
-324 windows at each draw and draws windows over the SRAMs seldom or never;
-on 1.2.1's GDS only the default draws ran, and `make window-rule-check`
-judges the 89 windows without a logic cell with the router's own rule
-checker (0 items) (signoff/pending, `drc_windows`). 1.2.1 was not built by
-one `make signoff` from an empty build folder: the stages up to `fix` come
-from the first run of 6bd564b in the same folder, whose inputs they share.
+324 windows at each draw and draws windows over the SRAMs seldom or never.
+Ten draws judged 239 windows of 1.2.1's frozen GDS with no marker, and
+`make window-rule-check` judges the 89 windows without a logic cell with
+the router's own rule checker (0 items) (signoff/pending, `drc_windows`).
 No `--record` or `--release` run of 1.2.1 was made. `make handoff` wrote
 the hand-off views from its signed-off databases, and all six mutant draws
 pass on its RTL with one new survivor, which changes only register loads
